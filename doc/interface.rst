@@ -52,7 +52,7 @@ There are 16 mark ports. Port p uses ``mark_valid[p]``, ``mark_ready[p]`` and ``
      - ``queue``
      - Egress queue that marked the packet.
 
-``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It stays 0 until the engine is ready (every bank has initialized its SRAMs and the configuration is complete, see `Configuration delivery`_), because no bank returns credits before then. A record offered during that time simply waits.
+``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It may rise before the engine is ready. Records taken then wait in the port's window until the banks have initialized their SRAMs, the configuration is complete (see `Configuration delivery`_) and the banks have returned their credits, and ``mark_ready`` falls once the window is full.
 
 Flow group hash
 ~~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Bits that are not listed are read as 0 and ignored on write.
    * - 0
      - 0x00
      - ``SCAN``
-     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles.
+     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 or 1 the scan takes at least half of every bank's issue slots, which is less than a bank needs for its share of 16 records a cycle.
      - 0x0000_0007
    * - 1
      - 0x04
@@ -280,9 +280,9 @@ After a core reset every bank writes the initial values of both words into all 1
 Group read
 ~~~~~~~~~~
 
-A read of word w (``paddr[3:2]``) of group g (``paddr[15:4]``) returns bits 32w+31 to 32w of the 128-bit value {word B, word A}: word 0 is A[31:0], word 1 A[63:32], word 2 B[31:0] and word 3 B[63:32]. A read of word 0, or of any word of a group other than the one last read, reads both words of the group in its bank as one operation and latches all 128 bits in the slice. Reads of words 1 to 3 of the latched group return the latch. So the four words read in order 0, 1, 2, 3 always come from one state of the group. The read is a bank operation, ordered with the marks and scan steps of its bank, so it sees every operation that the bank issued before it. It completes in some tens of ``clk`` cycles plus two synchronizer delays in each direction, and ``apb_pready`` stays 0 until then.
+A read of word w (``paddr[3:2]``) of group g (``paddr[15:4]``) returns bits 32w+31 to 32w of the 128-bit value {word B, word A}: word 0 is A[31:0], word 1 A[63:32], word 2 B[31:0] and word 3 B[63:32]. A read of word 0, or of any word of a group other than the one last latched in its slice, reads both words of the group in its bank as one operation and latches all 128 bits in the slice. Reads of words 1 to 3 of the latched group return the latch. So the four words read in order 0, 1, 2, 3 always come from one state of the group. The read is a bank operation, ordered with the marks and scan steps of its bank, so it sees every operation that the bank issued before it. It completes in some tens of ``clk`` cycles plus two synchronizer delays in each direction, and ``apb_pready`` stays 0 until then.
 
-If the core is in reset when a group read starts, or enters reset before it ends, the read ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 within a few ``pclk`` cycles.
+If the core is in reset, or ``cfg_lost`` is 1, when a group read starts, or either rises before the read ends, the read ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 within a few ``pclk`` cycles. ``cfg_lost`` rises after every core reset and stays 1 for far longer than a ``pclk`` period, so even a core reset too short for the APB side to see ends an open read this way.
 
 Ordering where requests meet
 ----------------------------

@@ -1,0 +1,115 @@
+Provins-CCE design review
+=========================
+
+The plan of Provins-CCE was reviewed before any design work began. There were three independent reads, each given only the requirements and the plan. One read looked for faults in ordinary operation, one at limits, errors and mode changes, and one against the budgets. Each worked concrete cases through the plan by hand, with small calculations, and reported only faults that it could show with a failing case. Nothing was simulated or synthesized. Their findings are R1 to R14 below. The plan was changed for each of them, and no requirement was eased.
+
+The same reads recomputed the following and found them to hold: the SRAM read path (about 295 ps of 769 ps), the lane wire delay (about 0.6 ps/um with repeaters), the mark and rate port budgets, the pin counts against the track pitches, the minimum period of the SRAM at 740 ps, and the credits across the skew between the resets of the top and of the slices.
+
+A second set of five cases, S1 to S5, was found later by reading the plan and the requirements, and again nothing was run. Each of them held for the plan, and each is fixed in *Provins-CCE specification* and *Provins-CCE interface*. Rule numbers below are those of *Provins-CCE specification*, section Bank pipeline, and the runs are those of its section Reference model and testbench.
+
+None of the covering runs has been run on the design yet. A later change to the architecture is reviewed in the same way and added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Marks of one group four cycles apart lose the bytes of the first, because the second reads the group before the first has written it back and the SRAM returns the old word on a read and write at one edge. A mark one or two cycles behind a scan step undoes the scan.
+     - high
+     - Word B is written at the end of M and forwarded from X1 and X2 by match bits registered in R. Only fast decreases and scan steps write word A, and the quiet flag keeps a following mark off it. Rules 1 and 2 hold scan steps, group reads and marks at I.
+     - ``collide`` (not built yet)
+   * - R2
+     - The first allocator, two passes with bank and slice limits followed by the lane select, needs about 2 ns at the slow corner (1.6 ns in SLVT) against about 650 ps.
+     - high
+     - Two lanes per bank and one pass, in which each port requests its head and one fallback and each bank grants two, heads first, within its credits. The grants are registered and the crossbar select runs in the next cycle. A queueing model accepts 15.91 records a cycle against the goal of 15.84.
+     - ``workload`` (not built yet); placed timing of the allocator loop (not yet run)
+   * - R3
+     - After a core reset alone, marks are accepted about 135 cycles after release, but the configuration is sent again only by about cycle 340. A 4-cycle ``rst_n`` pulse is missed by the APB side 70% of the time, and then nothing is sent at all.
+     - high
+     - A configuration-lost flag in the core, seen by the APB side as a level, starts the resend. Banks return no credits and run no scan until their SRAMs are initialized and the flag is clear.
+     - ``core_reset`` (not built yet)
+   * - R4
+     - The first count folded W into X2 and gave 13 stages where 14 are needed. At the onset of congestion a slice makes about two fast decreases a cycle but sends one update a cycle, so its backlog reaches about 79 and the last decreases leave about 90 cycles after their marks. An idle-engine test cannot see this.
+     - high
+     - The limit of 16 cycles applies to a mark that meets no queue, 14 stages with both port registers. Issue stops while the update queue lacks room (rule 3). The workload run reports the loaded latency, and the specification derives the onset.
+     - ``latency`` (not built yet); loaded latency in ``workload`` (not built yet)
+   * - R5
+     - With fast decreases queued ahead of timer updates, a scan update queued behind a held stream leaves after a later fast decrease of the same group, and the pacer ends at the stale rate.
+     - medium
+     - Each bank queues its updates in order. The slice arbiter prefers a fast decrease only between banks, and a group lives in one bank.
+     - ``held_rate`` (not built yet)
+   * - R6
+     - A register behind a clock gate that is disabled during reset keeps its old value, or X after power-up. A FIFO pointer left that way lets a bank return 12 + k credits for 12 entries.
+     - medium
+     - Every clock gate is forced on while the synchronized reset of its domain is asserted.
+     - four-state reset simulation (not built yet); credit count after a reset in mid-traffic in ``core_reset`` (not built yet)
+   * - R7
+     - The plan gave no rule for a full update queue, although W cannot stall, and a held stream stops every mark port once the windows fill.
+     - medium
+     - Issue stops while the update queue lacks room (rule 3). The specification states that a held stream in time stops every mark port.
+     - ``held_rate`` (not built yet)
+   * - R8
+     - At 3 banks a quarter of the records hash to a bank that does not exist and every window blocks. At 5 or 6 banks some banks never get a mark.
+     - medium
+     - All widths follow from ``BANKS_PER_SLICE``. At 3, 5 or 6 banks the bank number is (8 hash bits x banks) >> 8.
+     - trial synthesis cell count at the chosen value (not yet run); the testbench at that value (not built yet)
+   * - R9
+     - The top came to 1.85:1 and not 2:1, the figures of the slice itself gave 57% and not 62%, and the rate pins and the output arbiter fell on the SRAMs of bank 3.
+     - medium
+     - Slice 115 x 100 um, top 586 x 292 um with a spine of 60 um, rate pins and arbiter below the SRAM band. On the estimates the slice gives 60.4%, and both outlines are set again from trial synthesis.
+     - floorplan check (not built yet)
+   * - R10
+     - Lane, spine and output registers, repeaters and the allocator bring the top to about 54,000 cells, not 35,000.
+     - low
+     - The estimate is now about 50,000. The cell limit of the top stays at 70,000, twice the first estimate.
+     - trial synthesis cell count (not yet run)
+   * - R11
+     - The window entry had 33 bits and lacked the slice number that steering needs.
+     - low
+     - Window entries of 36 bits and lanes of 31 bits.
+     - ``workload`` (not built yet)
+   * - R12
+     - An APB read of one group as four 32-bit words can mix two states if an update lands between the words.
+     - low
+     - The slice reads both words of the group in one bank operation and latches all 128 bits.
+     - ``group_read`` (not built yet)
+   * - R13
+     - All eight slices leave reset with the same PRBS seed and scan position, so groups at the same place get the same dither.
+     - low
+     - ``slice_id[2:0]``, tied at the top, goes into the seed of every bank.
+     - ``dither`` (not built yet)
+   * - R14
+     - SRAM inputs need about 40 ps more hold at FF than a flop gives, 640 to 1,150 hold buffers a slice. The spine needs about 1,900 wires at its west end.
+     - note
+     - One hold buffer a pin or an early SRAM clock. The spine is widened to 60 um.
+     - hold at FF in sign-off (not yet run); global-route overflow in the runs table (not yet run)
+   * - S1
+     - The scan set ``quiet`` at every end of a period. A group marked continuously, with alpha at 1.0 and rate 400, gets the timer decrease to 200 at the end of the period, and the next mark finds it quiet and cuts it to 100, in every period. A model written from the same rule agrees, so no test fails.
+     - high
+     - The ``marked`` flag lets the scan set ``quiet`` only after a period without marks other than the fast decrease (rule 5).
+     - ``scan`` (not built yet)
+   * - S2
+     - Issue was held only while free update entries were fewer than the operations in flight. With the queue full and the pipeline empty, a mark on a quiet group issues and reaches the end of X2 with no entry. Its update is lost while word A already holds the lower rate. Counting the issuing operation as well would let a held stream hang APB reads.
+     - high
+     - A mark or scan step issues only while free entries outnumber the marks and scan steps in R to X2, and group reads are exempt (rule 3).
+     - ``held_rate`` (not built yet)
+   * - S3
+     - On an idle engine a mark for a quiet group reaches I while a scan step of its group is in R. Held until the step leaves W, the mark gives its update after 19 cycles, against the limit of 16.
+     - high
+     - The mark waits only while the scan step is in R and takes the new word A of the step by bypass from W and from the cycle after it (rule 2). It waits one cycle at most, and the worst idle latency is 15 cycles.
+     - ``latency`` (not built yet)
+   * - S4
+     - All 16 ports mark one group. Its bank issues a mark of that group in every cycle, so a scan step of the group never finds the pipeline clear and the scan of all 128 groups stops. An APB read of the group never issues either, and ``apb_pready`` stays low.
+     - high
+     - A group read or a forced scan step that waits under rule 1 also holds the marks of its own group (rule 4).
+     - ``hot_group`` (not built yet)
+   * - S5
+     - A second, short core reset arrives after registers 0 to 7 of a resend have been delivered. The APB side sees the same flag level, goes on with registers 8 and 9, and the last write clears the flag with registers 0 to 7 left at their reset values.
+     - medium
+     - The core and each slice keep one written bit per register, cleared by core reset. ``cfg_lost`` clears only when all ten are set, and the APB side repeats full passes while it sees it (rule 6).
+     - ``core_reset`` (not built yet)

@@ -1,0 +1,808 @@
+Provins-CCE specification
+=========================
+
+Provins-CCE is the congestion-notification aggregation and rate-control engine of one switch pipeline of sixteen 800G ports. Up to 16 mark records a cycle arrive from the egress queue managers on the west edge. The engine hashes the flow key of each record to one of 4,096 flow groups, folds the marked bytes into the state of the group and runs a rate law for each group. The rate updates leave towards the pacers on eight streams on the east edge. You set the gains, periods and rate limits of the law over APB, and you can read back the state of any group.
+
+You build the engine on ASAP7 as one top level, ``cce_top``, that holds eight copies of one hardened partition, ``cce_slice``. A slice owns 512 groups in four banks of 128, and each bank has a pipeline and two SRAMs of its own. The hash, the distribution crossbar, the output registers and the APB logic stay at the top. The core clock is 1.30 GHz, and 1.35 GHz after the timing ECO.
+
+The ports, registers, records, rate law, ordering rules, latency and resets are given in *Provins-CCE interface*, and this page refers to its sections instead of repeating them. Cell counts, areas and power on this page are estimates until trial synthesis and the first placement replace them.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_control``
+     - ``cce_control``
+     - APB completer, configuration register file and sender, core side of the configuration and group-read crossings, reset synchronizers and reset distribution
+   * - ``u_ingress``
+     - top datapath
+     - Port registers, hash, windows, allocator and credit counters, crossbar, lane and spine registers, rate strip and output registers
+   * - ``u_slice_0`` to ``u_slice_7``
+     - ``cce_slice``
+     - ``u_config`` (configuration copy), ``u_bank_0`` to ``u_bank_3`` (``cce_bank``, each with ``u_sram_a`` and ``u_sram_b``), ``u_arbiter`` (rate arbiter) and ``u_dbg`` (group read)
+
+Data flow
+---------
+
+Every cycle each mark port can deliver one 96-bit record. A record that meets no queue passes the following steps, each of which ends in a register.
+
+1. The port register takes the record at the west edge.
+2. The hash computes the 12-bit group from the 72-bit key with a parallel CRC, built with the unrolled construction of *Parametrizable combinatorial parallel LFSR/CRC*. The hashed record (36 bits of group, bytes and queue) enters the window of its port, which holds four entries.
+3. The allocator grants lanes. Each port requests its window head and one fallback, which is the oldest other entry for a bank other than the head's. Each bank owns two lanes and grants at most two requests a cycle, heads before fallbacks, within its credits and with a rotating priority among the ports. A port sends its head if it is granted and its fallback otherwise. The grants are registered.
+4. In the next cycle the crossbar moves each granted entry into its lane register. There are 64 lanes of 31 bits (index, bytes and queue), and lanes 2b and 2b+1 of a slice feed its bank b.
+5. A spine register carries the lanes across the top to the slices. Each lane is written straight into the ingress FIFO of its bank, which holds 16 entries and takes two writes and one read a cycle.
+6. The bank pipeline reads both words of the group, merges the mark, applies the rate law and writes both words back.
+7. Each bank queues its updates in order, in eight entries. The rate arbiter of the slice takes one update a cycle from the heads of the four queues and drives the stream of the slice from a register. The top registers the stream once more in the strip register and again in the output register in the east column.
+
+The window, the allocator and the grant registers form a loop that must close in one cycle. It holds one decode, one 32-request two-grant arbiter per bank, the choice of each port and the window update, and nothing else. Because the fallback of a port is always the oldest entry for its bank, the entries of one bank leave a window in the order in which the port took them.
+
+``mark_ready`` comes from a flop and follows the room left in the window, so that a port that streams at full rate loses no cycle while its window has room.
+
+The top keeps a credit counter for each of the 32 banks. A counter starts at 0 after a core reset, never exceeds 16 and loses one credit for each grant. A bank returns one credit for each entry that it issues from its FIFO, and 16 credits, one a cycle, when it starts (rule 6 below). The top registers the returned credits once before they reach the counters. The top thus never sends a bank more records than the bank has free FIFO entries.
+
+The rate arbiter prefers a bank whose oldest update is a fast decrease and otherwise takes the banks in turn. Because a group lives in one bank and each bank queue is in order, the updates of one group leave in the order in which the bank made them. Each register stage of a stream, in the slice and at the top, can hold two updates. ``rate_ready`` then drives flops only, and ``rate_valid`` and ``rate_data`` come from flops.
+
+A pacer that holds its stream stops, in time, every mark port of the engine, as *Provins-CCE interface*, section Ordering where requests meet, states. The bank queues of the held slice fill first, then its FIFOs, and then the windows fill with records for the held slice.
+
+Bank pipeline
+-------------
+
+Every bank issues at most one operation a cycle. An operation is a mark from the ingress FIFO, a scan step, or a group read from APB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - I
+     - One operation is chosen, and its index drives the read addresses of both SRAMs.
+   * - R
+     - The SRAMs are read. The index is compared with those of the operations one and two stages ahead, and the match bits are registered together with both 64-bit words, in registers placed next to the macros.
+   * - M
+     - Word B is taken from its own read, or from X1 or X2 as the match bits select. The marked bytes are added to both sums with saturation, the quiet decision is made and the timers of a scan step are advanced. Word B is written at the end of the stage.
+   * - X1
+     - The rate law begins. The 20 x 10 multiply of the decrease is cut by the X1 register.
+   * - X2
+     - The rate law ends. The update is queued and the new word A is registered at the end of the stage.
+   * - W
+     - Word A is written.
+
+Word B is written at the end of M, three cycles after its read address was taken. A later operation of the same group that issues one or two cycles behind would read the old word, since at two cycles the read and the write meet on one edge and the SRAM returns the old data. It takes word B from the operation ahead instead, in X1 at one cycle and in X2 at two cycles. From three cycles on the SRAM holds the new word. Marks of one group can therefore issue on consecutive cycles.
+
+Word A is written at the end of W, so an operation up to five cycles behind reads an old word A. Only a fast decrease and a scan step change word A. A mark that follows a mark of its group never needs word A, because after the first mark ``quiet`` is 0 in word B, and a mark on a group that is not quiet changes only word B. The rules below keep all other operations away from an old word A.
+
+Pipeline rules
+~~~~~~~~~~~~~~
+
+1. A scan step or a group read waits at I while any operation of its group is in R, M, X1, X2 or W. Neither of them needs forwarding.
+2. A mark waits at I only while a scan step of its group is in R. A mark that issues while such a scan step is in M, X1, X2 or W takes the new word A of the scan step by bypass, from the W register and from a register that holds word A for one cycle after W. A mark then waits at most one cycle behind a scan step of its group. The table below gives where the mark picks the word up.
+3. A mark or a scan step issues only while the free entries of the bank's update queue outnumber the marks and scan steps in R, M, X1 and X2. An operation that may queue an update then always finds an entry at the end of X2. Group reads queue no update and are exempt, and a held rate stream cannot hold up an APB access.
+4. I issues the first of the following that the other rules allow: a group read, a forced scan step (two or more steps due), the mark at the head of the FIFO, a due scan step. A cycle in which the head mark has to wait goes to a due scan step. While a group read or a forced scan step waits under rule 1, the marks of its own group wait with it, and marks of other groups can still issue. A hot group can starve neither the scan nor an APB read.
+5. A scan visit that ends a decrease period sets ``quiet`` only if ``marked`` is 0, that is, only if no mark other than a fast decrease arrived in the period. The end of a period always leaves ``marked`` at 0. A group that is marked continuously therefore gets one decrease per period, from the timer.
+6. Each slice keeps one written bit for each of the ten configuration registers, and so does the core for ``STATUS``. A core reset clears the bits, and the arrival of a register sets its bit. ``cfg_lost`` is 1 until all ten bits are set, and the APB side sends full passes of all ten registers while it sees ``cfg_lost``. A bank returns its 16 credits and starts its scan only when its SRAMs are initialized and the ``cfg_lost`` of its slice is 0.
+
+.. list-table:: Word A for a mark behind a scan step of its group (rule 2)
+   :header-rows: 1
+
+   * - Mark issued behind the scan step by
+     - Stage of the mark that takes word A
+     - Source
+   * - 1 cycle
+     - none, the mark waits at I
+     -
+   * - 2 cycles
+     - X1
+     - W register
+   * - 3 cycles
+     - M
+     - W register
+   * - 4 cycles
+     - R
+     - W register
+   * - 5 cycles
+     - R
+     - register after W
+   * - 6 cycles or more
+     - its own read
+     - SRAM
+
+Scan
+~~~~
+
+A scan step falls due in each bank every ``scan_interval`` + 1 cycles, and at most three are held due. Steps visit the groups of the bank in index order. Rule 4 gives them the idle cycles and takes a slot from the marks when two or more are due. The scan thus keeps its average rate under any load and uses 1/(``scan_interval`` + 1) of the slots of the bank.
+
+You must set ``scan_interval`` to 3 or more while the full load of 16 records a cycle is offered. At 0 a step falls due in each cycle, and once a mark has taken a slot, two steps stay due and all later slots go to the scan. At 1 the scan takes half of the slots, which leaves a bank exactly the 0.5 records a cycle that it needs, with no margin. With the reset value of 7 the scan uses one slot in eight.
+
+Every end of a decrease period sends an update. With a short ``RATE_PERIOD`` a slice can make 4/(``scan_interval`` + 1) updates a cycle against one that leaves. At ``scan_interval`` below 3 and ``RATE_PERIOD`` at 0, the update queues fill and rule 3 slows the scan below its interval.
+
+The PRBS of each bank advances eight steps at every scan step. The polynomial is given in *Provins-CCE interface*, section Scan, together with the seed, which differs for each bank of the engine through ``slice_id`` and the bank number.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset each bank writes the initial values of both words into all 128 entries, one entry a cycle in both SRAMs at once, in 128 cycles. It then waits for rule 6, returns its credits and starts its scan. A group read that reaches a bank during its initialization waits until the initialization ends and returns the initial state.
+
+Group read
+~~~~~~~~~~
+
+An APB read of group state crosses to the core under a four-phase handshake and goes as a request on ``dbg_*`` to slice ``paddr[15:13]``. There ``u_dbg`` either answers from its latch or sends a group read to the bank, which issues it as an operation under rules 1, 3 and 4 and returns both words. ``u_dbg`` latches all 128 bits and answers with the requested word, which crosses back to the APB side under the same kind of handshake. The word layout and the rule for when the latch is used are in *Provins-CCE interface*, section Group read.
+
+Rate law
+--------
+
+Each group keeps two 64-bit words. Word A holds the current and target rates, alpha, the increase stage and the queue of the last fast decrease. Word B holds the congestion sum, the byte counter, the alpha and rate timers and the ``quiet`` and ``marked`` flags. The fields, the initial values and all formulas are in *Provins-CCE interface*, section Rate law.
+
+A mark adds its bytes to the congestion sum and to the byte counter. On a quiet group the mark is a fast decrease. The target takes the current rate, the rate drops by alpha/2 of itself, but not below ``RATE_MIN``, and the stage restarts at 0. A group with alpha at 1.0 halves its rate. The update leaves at once and carries the queue of the mark. Any other mark only sets ``marked``.
+
+At every scan visit the alpha timer counts down. When it has run out, alpha moves towards the scaled congestion sum by the gain 2^-``alpha_shift``, which makes alpha an EWMA of congestion, and the sum restarts. The rate timer counts the decrease period in the same way. When it has run out, the group gets a timer decrease with the new alpha if it was marked in the period, and an increase otherwise. An increase leaves the target alone for the first ``fr_stages`` steps (fast recovery), then raises it by ``RATE_AI`` for ``ai_stages`` steps and by ``RATE_HAI`` after that, and in all cases moves the rate halfway to the target, within ``RATE_MIN`` and ``RATE_MAX``. Both timers reload with their period plus the PRBS of the bank masked by ``DITHER``.
+
+Note that the period in which a fast decrease falls can end with a timer decrease as well, if further marks arrive before the end of the period.
+
+Memories
+--------
+
+Each bank has two 1R1W SRAMs of 128 words of 64 bits, the kit's ``fakeregfile_128x64``. ``u_sram_a`` holds word A and ``u_sram_b`` word B of the 128 groups of the bank, each at the index of the group. A slice has eight of them and the engine 64.
+
+The macro is 8.36 um wide and 33.6 um tall, and every signal pin is on its west edge on M4. Its Liberty view is typical only, with a clock-to-output of 218 ps, setup and hold of 50 ps and a minimum period of 157 ps. Timing that rests on it is an estimate, and the macro is derated by 10% at all corners. When a read and a write meet on one address at one edge, the read returns the old word, and the forwarding of the pipeline relies on this.
+
+You reach the macro only through the wrapper ``cce_sram_128x64``. Both macro clocks are ``clk`` and the write mask is tied to all ones. The simulation model shipped with the kit has other ports. The project therefore simulates the macro with its own model, which keeps the pin names of the macro.
+
+.. list-table:: ``cce_sram_128x64``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, to both macro clocks.
+   * - ``read_enable``, ``read_addr[6:0]``
+     - in
+     - Read request, sampled on the rising edge.
+   * - ``read_data[63:0]``
+     - out
+     - Word read on the last sampling edge with ``read_enable`` at 1, held until the next read.
+   * - ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``
+     - in
+     - Write, on the rising edge.
+
+.. list-table:: SRAM access by operation
+   :header-rows: 1
+
+   * - Operation
+     - Reads
+     - Writes word B
+     - Writes word A
+   * - Mark
+     - both words, at I
+     - at the end of M
+     - at the end of W, only as a fast decrease
+   * - Scan step
+     - both words, at I
+     - at the end of M
+     - at the end of W
+   * - Group read
+     - both words, at I
+     - no
+     - no
+   * - Initialization
+     - none
+     - every entry, one a cycle
+     - every entry, one a cycle
+
+Every SRAM input needs about 40 ps more hold time at the fast corner than a flop gives. Plan one hold buffer on each input, or clock the SRAMs slightly early, since the read side has slack for either. With the write mask tied, each macro has 80 such inputs (both addresses, both enables and the write data). A slice then needs about 640 hold buffers, and 1,152 if the mask were driven.
+
+Clocks, resets and configuration
+--------------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - After the ECO
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 769 ps (1.30 GHz)
+     - 740 ps (1.35 GHz)
+     - 10 ns
+     - 3% of the period (23.1 ps, 22.2 ps after the ECO)
+     - 10 ps
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+``pclk`` is asynchronous to ``clk``. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz with 300 ps of setup uncertainty. Timing is closed at SS, 0.63 V, 100 C with 5% derates, early and late, on cells and nets, and hold is also closed at FF. The ``clk`` pin sits at the centre of the south edge, and the trunk of its tree runs along the spine.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's integrated clock gate behind ``cce_clock_gate``, with its test enable on ``scan_en`` so that gated flops shift. The enable of a gate is forced to 1 while the synchronized reset of its domain is asserted. A gated register that is disabled during a synchronous reset would otherwise keep its old value, or X after power-up, and a FIFO pointer left that way makes a bank return more credits than it has entries.
+
+Resets
+~~~~~~
+
+Both resets are active low and asynchronous at the pins. Each goes to the data input of a ``cce_sync`` in its domain, and the output of the synchronizer is the reset of that domain. All flops reset synchronously, because the scan flops of ASAP7 have no asynchronous reset. The clock of a domain must therefore run while its reset is asserted. You must hold each reset low for at least four cycles of its own clock.
+
+The synchronized core reset passes through further registers so that the datapath of the top (``core_rst_n``) and the slices (``slice_rst_n``, with at least one register near the slices) leave reset on the same edge of ``clk``. Inside the slice this reset is the ``rst_n`` port.
+
+What each reset alone does at the ports is given in *Provins-CCE interface*, section Resets. After a core reset the engine becomes ready in the order below. The resend pass dominates, because each register crosses under a four-phase handshake with two-flop synchronizers in both directions.
+
+.. list-table:: After a core reset ends (estimate)
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - SRAM initialization in every bank
+     - 128 cycles of ``clk``
+   * - Resend of the ten registers, which the APB side may have begun during the reset
+     - about 60 to 80 ns a register, 0.6 to 0.8 us (800 to 1,000 cycles) for a pass
+   * - Credits from every bank, one a cycle
+     - 16 cycles
+
+``mark_ready`` can rise before the banks are ready. Each port then takes up to four records into its window and its port register, which wait there for the first credits, and ``mark_ready`` falls until they leave.
+
+A core reset shorter than a ``pclk`` period can pass unseen through the synchronizer that samples the ``rst_n`` pin for the APB side, and ``STATUS.core_reset`` may then stay 0 through it. ``cfg_lost`` does not depend on that synchronizer, because it stays 1 until a full pass has arrived after the reset. The APB side therefore ends an open group read with an error when either level is seen.
+
+Configuration delivery
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register file, the pending bits and the sender are in the ``pclk`` domain and behave as *Provins-CCE interface*, section Configuration delivery, states. The core sets its written bit for each register that arrives and broadcasts the register, registered, to all slices on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, where ``u_config`` stores it and sets its written bit. Rule 6 then decides when the banks start.
+
+When a second core reset arrives during a resend pass, it clears the written bits again. The APB side keeps seeing ``cfg_lost``, finishes its pass and, finding nothing pending, starts another full pass. All ten registers thus arrive after the last reset.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between ``clk`` and ``pclk`` is either the input of a ``cce_sync`` or data held steady under a four-phase handshake and captured when the synchronized request or acknowledge is seen. Nothing else crosses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Form
+   * - Configuration write (register number and data)
+     - ``pclk`` to ``clk``
+     - four-phase handshake, data held while the request is high
+   * - Group read request (address)
+     - ``pclk`` to ``clk``
+     - four-phase handshake, address held
+   * - Group read response (word)
+     - ``clk`` to ``pclk``
+     - four-phase handshake, data held
+   * - ``cfg_lost``
+     - ``clk`` to ``pclk``
+     - level through ``cce_sync``
+   * - Core reset, as ``STATUS.core_reset``
+     - ``rst_n`` pin to ``pclk``
+     - level through ``cce_sync``
+
+The constraints bound every crossing with a maximum delay and take it out of hold timing.
+
+Scan chains
+-----------
+
+The flops are replaced by scan flops after the floorplan and stitched by location after a first global placement. A chain holds flops of one clock domain only, with gated branches counted to their root clock, and at most 1,000 flops. No chain ends on the first stage of a synchronizer. Chain k of slice s is chain 10s+k at the top, and it runs from its own top pins straight into the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domain
+     - Flops (estimate)
+     - Flops a chain
+   * - Slice
+     - 10
+     - ``clk``
+     - 6,200
+     - about 620
+   * - Top
+     - 15 (chains 80 to 94)
+     - ``clk``
+     - about 10,500
+     - about 700
+   * - Top
+     - 1 (chain 95)
+     - ``pclk``
+     - about 300
+     - about 300
+
+The count of the top comes from its registers: 1,552 in the port registers (16 x 97), 2,368 in the windows (16 x 4 x 37), 4,096 in the lane and spine registers (2 x 64 x 32), about 1,570 in the strip and output stages of the streams (8 x 2 x 2 x 49) and about 900 in the allocator, the credits and the core side of the control. A slice reaches the limit of 1,000 flops a chain only at 10,000 flops. Its ten chains leave room for trial synthesis to exceed the estimate.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The four banks of a slice are four columns. The two SRAMs of each bank stand flush with the north edge, which is the outer edge, as a facing pair, the left one placed MY and the right one R0, so that their pin edges face each other with the SRAM interface logic of the bank between them. The pipelines of the banks sit below the SRAM band. The ingress FIFOs run along the south edge next to the lane pins, and the rate arbiter sits at the east end below the SRAM band. Routing uses M1 to M6.
+
+.. code-block:: text
+
+                                115 um
+    +----+----+----+----+----+----+----+----+----+----+----+----+
+    |SRAM| if |SRAM|SRAM| if |SRAM|SRAM| if |SRAM|SRAM| if |SRAM|
+    | MY |    | R0 | MY |    | R0 | MY |    | R0 | MY |    | R0 |  33.6 um
+    |    |    |    |    |    |    |    |    |    |    |    |    |
+    +----+----+----+----+----+----+----+----+----+----+----+----+
+    |    bank 0    |    bank 1    |    bank 2    |    bank 3    |-> rate_*
+    |   pipeline   |   pipeline   |   pipeline   | rate arbiter |
+    |              |              |              |   pipeline   |
+    |              |              |              |              |  100 um
+    |     FIFO     |     FIFO     |     FIFO     |     FIFO     |
+    +--------------+--------------+--------------+--------------+
+    ^ mark_valid, mark_data, mark_credit at the south end of the west edge
+      cfg_*, dbg_*, slice_id, clk, rst_n and scan_* on the south edge
+      (if: SRAM interface logic between the pin edges of a pair)
+
+.. list-table:: Slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West, south end
+     - ``mark_valid``, ``mark_data``, ``mark_credit``
+   * - East, just south of the SRAM band
+     - ``rate_valid``, ``rate_ready``, ``rate_data``
+   * - South
+     - ``cfg_*``, ``dbg_*``, ``slice_id``, ``clk``, ``rst_n``, ``scan_*``
+
+Top
+~~~
+
+The slices stand in two rows of four, ``u_slice_0`` to ``u_slice_3`` from west to east in the upper row, placed R0, and ``u_slice_4`` to ``u_slice_7`` in the lower row, placed MX. Each slice then turns its south edge, with the lane pins at the south end of its west edge, towards a horizontal spine of 60 um between the rows. The spine carries the lanes, credits, configuration, group reads and the clock trunk. The vertical channels between slices are plain and at most 12 um wide.
+
+The west column holds the port registers along the whole west edge, and the hash, the windows, the allocator and the crossbar at the west end of the spine, where the allocator loop stays together. The east column holds the output registers. The rate streams leave the east edge of each slice, turn up or down the next channel and run east along the strip of 12 um above the upper row or the strip of 20 um below the lower row. Slices 3 and 7 abut the east column and send their streams straight into it. The south strip also holds the APB logic. The top routes M1 to M7, and M7 is vertical, so top wires cross a slice only from north to south.
+
+.. code-block:: text
+
+      60 um            4 x 115 um of slices and 3 x 12 um of channels          30 um
+    +-------+-----------------------------------------------------------+--------+
+    |       |  north strip, 12 um: rate streams of the upper row        |        |
+    |       +-------------+--+-------------+--+-------------+--+--------+        |
+    | west  |             |  |             |  |             |  |        |  east  |
+    | col.  |  slice 0    |ch|  slice 1    |ch|  slice 2    |ch| slice 3| column |
+    |       |  R0         |  |  R0         |  |  R0         |  | R0     |        |
+    | port  +-------------+--+-------------+--+-------------+--+--------+ output |
+    | regs  |  spine, 60 um: lanes, credits, cfg, dbg, clock trunk      |  regs  | 292 um
+    | hash  +-------------+--+-------------+--+-------------+--+--------+        |
+    | wind. |  slice 4    |  |  slice 5    |  |  slice 6    |  | slice 7|        |
+    | alloc.|  MX         |ch|  MX         |ch|  MX         |ch| MX     |        |
+    | xbar  |             |  |             |  |             |  |        |        |
+    |       +-------------+--+-------------+--+-------------+--+--------+        |
+    |       |  south strip, 20 um: rate streams of the lower row, APB   |        |
+    +-------+-----------------------------------------------------------+--------+
+     marks in on the west edge    APB, scan, clk, rst_n on the south edge     rates out on the east edge
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``mark_valid``, ``mark_ready``, ``mark_data``
+   * - East
+     - ``rate_valid``, ``rate_ready``, ``rate_data``
+   * - South
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``, with ``clk`` and ``rst_n`` at the centre
+
+Power
+-----
+
+The engine has one supply, ``VDD`` and ``VSS``. A slice carries rails on M1 and M2 and straps on M5 and M6, and its supply pins are on M6. The top adds straps on M7, also over the slices to reach their M6 pins, and a mesh on M8 and M9 that is fed at bumps of each rail on a pitch of 50 um. The integration notes give the bump points, and sign-off takes them as the power sources.
+
+The static drop may be at most 3% of the supply on each rail, and it is shared between the levels because their drops add. At the typical corner of 0.70 V this gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Drop
+   * - Inside the slice, from its M6 pins to the cells
+     - 1.0%
+     - 7 mV
+   * - Top, from the bumps to the slice pins
+     - 2.0%
+     - 14 mV
+   * - Total
+     - 3.0%
+     - 21 mV
+
+Each SRAM counts 2 mW, 128 mW for the 64 macros. The estimated power at 1.30 GHz on the workload is about 0.3 W, about 0.43 A at 0.70 V. Over the top outline of 0.171 mm2 that is about 1.75 W/mm2. At a pitch of 50 um the outline holds about 12 x 6 = 72 bumps of each rail, about 6 mA a bump.
+
+Sizes and margins
+-----------------
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization counts the standard cells and the SRAMs over the area of the outline, and it must be 62% at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Standard cells
+     - 37,000 cells x 0.127 um2
+     - 4,700 um2
+   * - SRAMs
+     - 8 x 8.36 um x 33.6 um
+     - 2,247 um2
+   * - Total
+     -
+     - 6,947 um2
+   * - Area at 62%
+     - 6,947 / 0.62
+     - 11,205 um2
+   * - First outline
+     - 115 um x 100 um
+     - 11,500 um2, 60.4%
+
+On these estimates the first outline of 115 x 100 um gives 60.4%, and exactly 62% would need 11,205 um2, for example 112 x 100 um. Trial synthesis replaces the cell count, and the outline is then set so that utilization is 62% at RTL freeze. Across the width, the eight SRAMs take 8 x 8.36 = 66.9 um of 115 um, which leaves (115 - 66.9) / 4 = 12.0 um between the pin edges of each pair. The SRAM band takes 33.6 um of the height and leaves 66.4 um below it for the pipelines, the FIFOs and the arbiter. Outside the SRAMs the cells fill 4,700 / (11,500 - 2,247) = 51% of the area.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Arithmetic
+     - Result
+   * - Width
+     - 60 (west column) + 4 x 115 (slices) + 3 x 12 (channels) + 30 (east column)
+     - 586 um
+   * - Height
+     - 12 (north strip) + 2 x 100 (slices) + 60 (spine) + 20 (south strip)
+     - 292 um
+   * - Aspect
+     - 586 / 292
+     - 2.01:1
+   * - Area
+     - 586 x 292
+     - 171,112 um2, of which the slices take 92,000 um2 (54%)
+
+The top follows the slice. At a slice height of 100 um the aspect stays within 2 +/- 0.05 for slice widths from 111 to 118 um, and a slice of 112 x 100 um gives 574 x 292 um (1.97:1). The west column holds about 40,600 cells (crossbar, hash, windows, allocator and port registers), about 5,200 um2 at the same average cell area, or 30% of its 17,520 um2.
+
+Cells
+~~~~~
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Bank, each of four (pipeline, FIFO, update queue, scan)
+     - 7,000
+   * - Slice logic (configuration, arbiter, group read)
+     - 9,000
+   * - Slice, about 6,200 flops
+     - 37,000
+   * - Crossbar (64 lanes of 31 bits, each chosen from 16 ports)
+     - 24,000
+   * - Hash (16 CRCs of 72 bits)
+     - 7,000
+   * - Windows and allocator
+     - 8,000
+   * - Port, lane, spine and output registers
+     - 7,000
+   * - Repeaters and APB logic
+     - 4,000
+   * - Top, own cells
+     - 50,000
+   * - Engine (8 x 37,000 + 50,000)
+     - 346,000
+
+The cell limits of the specification are 74,000 for the slice and 70,000 for the own cells of the top, twice the first estimates. SLVT cells may be at most 25% of the cells of a level, and LVT is used elsewhere.
+
+The sizing parameter is ``BANKS_PER_SLICE`` in ``cce_pkg``, planned at 4 and accepted from 2 to 6 at 128 groups a bank. All widths follow from it, and the slice is instantiated without parameter overrides. At 3, 5 or 6 banks the bank number is (8 hash bits x banks) >> 8, and the index comes from other hash bits. At 2 banks the engine loses about 40% of its cells, and since each bank must then issue one record a cycle, it sustains about 12 records a cycle.
+
+Latency
+~~~~~~~
+
+A fast decrease counts 14 register stages from the acceptance edge of the mark to the register that drives ``rate_valid``, against a limit of 16. The limit holds for a mark that meets no queue, and *Provins-CCE interface*, section Latency, defines the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Cycle at whose end it is loaded
+   * - Port register
+     - west column
+     - 0 (acceptance)
+   * - Window
+     - west column
+     - 1
+   * - Grant
+     - west column
+     - 2
+   * - Lane
+     - west column
+     - 3
+   * - Spine
+     - spine
+     - 4
+   * - Ingress FIFO
+     - slice
+     - 5
+   * - I
+     - bank
+     - 6
+   * - R
+     - bank
+     - 7
+   * - M
+     - bank
+     - 8
+   * - X1
+     - bank
+     - 9
+   * - X2, update queued
+     - bank
+     - 10
+   * - Slice output
+     - slice, east end
+     - 11
+   * - Strip
+     - top
+     - 12
+   * - Output
+     - east column
+     - 13, so ``rate_valid`` is 1 in cycle 14
+
+A scan step of the same group in R adds one cycle (rule 2), which gives 15 and leaves one cycle of margin. A cycle in which the mark waits is given to a due scan step (rule 4). No second scan step can then delay it on an idle engine with ``scan_interval`` of 1 or more.
+
+At the onset of congestion every group is quiet, and each slice receives two records a cycle but sends one update a cycle. The fast decreases outnumber the updates that leave until half of the 512 groups of the slice have been marked, which takes about 256 x ln 2 = 177 cycles. By then 256 decreases have been made and 177 sent, a backlog of about 79, so the last decreases of the onset leave about 90 cycles after their marks. Rule 3 keeps this backlog in the FIFOs and windows as marks that have not yet issued, and no update is lost. The workload run reports this loaded latency.
+
+Throughput and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine must accept at least 99% of an offered 16 records a cycle, 15.84, on uniformly hashed keys, over a steady window after the onset. An abstract queueing model of the windows, the allocator and the credits at full load accepts 15.91. With one lane per bank and no fallback it accepts 12.4, and with two lanes and no fallback 15.5, because several ports often want one bank in the same cycle.
+
+At full load each bank receives 0.5 records a cycle. With the scan at the reset ``scan_interval`` of 7, a bank is busy in 0.5 + 0.125 = 62.5% of its cycles.
+
+The credit loop, from a grant through the lane, spine, FIFO, issue, credit output and credit return registers back to the counter, is about nine cycles. Sixteen credits over nine cycles allow 1.78 records a cycle into a bank, which is above the one operation a cycle that a bank can issue. The credits limit only a bank that is already full.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Margin
+   * - Logic in one cycle, after uncertainty, clock-to-output and setup
+     - about 650 ps at 769 ps, about 620 ps at 740 ps
+     -
+   * - Allocator loop (window, requests, arbiter, choice, window update)
+     - about 560 ps of logic, SLVT where needed
+     - about 90 ps, 60 ps after the ECO
+   * - Merge (registered match bits, 3:1 select, 16-bit saturating add)
+     - about 350 ps
+     - about 300 ps
+   * - SRAM read into the register next to the macro
+     - 218 ps + 10% = 240 ps, about 295 ps with wire and setup
+     - about 470 ps of the 769 ps period
+   * - Lane register to spine register, west column to slices 3 and 7
+     - 60 + 3 x (115 + 12) = 441 um across, about 480 um with the vertical runs, at 0.6 ps/um with repeaters, about 290 ps
+     - about 360 ps
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The budgets of the top are the specification's limits. Delays count from the mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_L`` driving each input and a load of 5 fF on each output. All minimum delays are 0. The last two columns give what is left inside the top for the path between the pin and its register after the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+     - Left at 769 ps
+     - Left at 740 ps
+   * - Marks
+     - ``mark_valid``, ``mark_data`` in, ``mark_ready`` out
+     - 40%, 308 ps (296 ps at 740 ps)
+     - 40%, 308 ps (296 ps)
+     - 438 ps
+     - 422 ps
+   * - Rate updates
+     - ``rate_ready`` in, ``rate_valid``, ``rate_data`` out
+     - 45%, 346 ps (333 ps at 740 ps)
+     - 45%, 346 ps (333 ps)
+     - 400 ps
+     - 385 ps
+   * - APB
+     - ``apb_*``
+     - 50% of 10 ns, 5,000 ps
+     - 50%, 5,000 ps
+     - 4,700 ps
+     - 4,700 ps
+   * - Other ports in ``func``
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``, ``presetn``
+     - 50% of their clock
+     - 50% of their clock
+     - 361 ps on ``clk``
+     - 348 ps on ``clk``
+   * - Every port in ``shift``
+     - all
+     - 50% of 10 ns
+     - 50% of 10 ns
+     - 4,700 ps
+     - 4,700 ps
+
+The resets go only into synchronizers. The constraints therefore also bound them with a maximum delay, as asynchronous inputs.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The project sets the budgets of the slice itself. Each slice port meets a register of the top placed next to it: the spine registers at the west edge, the credit return registers, the strip registers just outside the east edge, and the configuration, group-read and reset registers along the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay
+     - Output delay
+   * - Lanes
+     - ``mark_valid``, ``mark_data``
+     - to be filled from the constraints
+     -
+   * - Credits
+     - ``mark_credit``
+     -
+     - to be filled from the constraints
+   * - Rate updates
+     - ``rate_ready`` in, ``rate_valid``, ``rate_data`` out
+     - to be filled from the constraints
+     - to be filled from the constraints
+   * - Configuration
+     - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - to be filled from the constraints
+     -
+   * - Group read
+     - ``dbg_req_*`` in, ``dbg_rsp_*`` out
+     - to be filled from the constraints
+     - to be filled from the constraints
+   * - Reset
+     - ``rst_n``
+     - to be filled from the constraints
+     -
+   * - Every port in ``shift``
+     - all
+     - to be filled from the constraints
+     - to be filled from the constraints
+
+Pins and wires
+~~~~~~~~~~~~~~
+
+Pins on a vertical edge use a horizontal layer and pins on a horizontal edge a vertical one. The table places one pin on every other track of M4 (west and east edges) or M5 (south edges), both at a pitch of 48 nm, which gives 96 nm a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and edge
+     - Ports
+     - Pins
+     - Length at 96 nm
+     - Length available
+   * - Slice, west
+     - lanes (8 x 32), credits (4)
+     - 260
+     - 25.0 um
+     - 66.4 um below the SRAM band
+   * - Slice, east
+     - rate stream
+     - 50
+     - 4.8 um
+     - 66.4 um below the SRAM band
+   * - Slice, south
+     - configuration (37), group read (45), ``slice_id`` (3), clock and reset (2), scan (21)
+     - 108
+     - 10.4 um
+     - 115 um
+   * - Top, west
+     - marks (16 x 98)
+     - 1,568
+     - 150.5 um
+     - 292 um
+   * - Top, east
+     - rate streams (8 x 50)
+     - 400
+     - 38.4 um
+     - 292 um
+   * - Top, south
+     - APB (86), ``pclk`` and ``presetn`` (2), ``clk`` and ``rst_n`` (2), scan (193)
+     - 283
+     - 27.2 um
+     - 586 um
+
+The lanes of slices 0 and 4 enter their west edges straight from the west column. The spine at its west end carries the signals of the other six slices.
+
+.. list-table:: Spine at its west end
+   :header-rows: 1
+
+   * - Signals
+     - Arithmetic
+     - Wires
+   * - Lanes, 31 bits and a valid
+     - 6 slices x 8 x 32
+     - 1,536
+   * - Credits
+     - 6 x 4
+     - 24
+   * - Group read request valid, response valid and data
+     - 6 x 34
+     - 204
+   * - Group read address, shared
+     -
+     - 11
+   * - Configuration broadcast, shared
+     -
+     - 37
+   * - Reset
+     -
+     - 1
+   * - Total
+     -
+     - 1,813
+
+Across 60 um the spine has 1,555 tracks on M2 (seven to a 270 nm row), 1,250 on M4 and 937 on M6, 3,742 in all, so the signals take 48% of them. The strips and channels are lighter. The north strip of 12 um has 748 horizontal tracks on M2, M4 and M6 and carries at most three streams (150 wires), and each channel of 12 um has 770 vertical tracks on M3, M5 and M7 and carries one stream of 50 wires.
+
+Reference model and testbench
+-----------------------------
+
+The reference model in ``model/`` is written in SystemVerilog from *Provins-CCE interface*, at transaction level. It computes the hash bit by bit from the serial rule, keeps words A and B of all 4,096 groups, applies the rate law to marks and scan visits, and holds the configuration registers, the group-read word layout and the encoding of rate updates.
+
+The top-level testbench in ``tb/`` (top module ``cce_tb``) is self-checking and is written from the specification, independently of the RTL. It drives all 16 mark ports, the eight streams and APB, checks every update against the model, and reads the design only at its ports. Each run has a watchdog, prints a line per phase, and ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the reason. It also runs on the netlists, from random start states and from all ones, and judges no output before the resets have acted.
+
+To keep the model exact, the runs give every group a single queue value, so that the order of marks within a cycle does not matter. They keep ``ALPHA_PERIOD`` and ``RATE_PERIOD`` at their reset values wherever only marks should change the rate, and in the scan run they send the marks of a group just after its timer update, well inside its next period.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - 16 records a cycle on uniform random keys, past the onset. Prints ``FIGURE records_per_cycle`` over a steady window of at least 1,500 cycles and the largest and mean loaded fast-decrease latency, and gives the activity for power.
+   * - ``latency``
+     - Single marks into an idle engine, in every slice and bank, some meeting a scan visit of their group. Prints ``FIGURE fast_decrease_cycles``, the largest latency seen.
+   * - ``collide``
+     - Marks of one group 1 to 6 cycles apart, from one port and from several, with the scan meeting them at each distance. Checks the updates and, by group read, the final words.
+   * - ``core_reset``
+     - A core reset alone in mid-traffic with a non-default configuration, a 4-cycle ``rst_n`` pulse, a second reset during the resend pass, and a mark and an APB access in the first cycle after a reset.
+   * - ``apb_reset``
+     - An APB reset alone in mid-traffic, and an access in the first ``pclk`` cycle after it.
+   * - ``held_rate``
+     - ``rate_ready`` held low for 500 cycles in mid-traffic, with a scan update and a fast decrease of one group behind it. No update is lost or repeated, the order of each group is kept, and once the held queues fill, the mark ports stop and later start again.
+   * - ``group_read``
+     - Group reads of a group that is being marked, whose four words must come from one state, and error responses on unmapped addresses and on writes to group state.
+   * - ``dither``
+     - A non-zero ``DITHER`` mask with short periods. The timer updates of different banks must come at different intervals, and the rates must still match the model.
+   * - ``scan``
+     - Short equal periods with ``DITHER`` at 0. Increases through the fast-recovery, additive and hyper stages, timer decreases with the EWMA of alpha, and one decrease per period for a group that is marked continuously.
+   * - ``hot_group``
+     - All 16 ports mark one group for a long time. The scan of its bank and an APB read of the group must complete, and every byte must be counted.
+   * - ``apb``
+     - Read and write of the ten registers, reset values, ``STATUS``, and error responses on unmapped addresses and on writes to ``STATUS`` and to group state.
+
+Besides the testbench, short scripts of the project cover a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a floorplan check of utilization, keep-outs, pin sides, macro orientation, channel width, scan chains and routing layers.
