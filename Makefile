@@ -1,0 +1,136 @@
+# Provins-CCE build
+
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+STAGE := bash flow/lib/stage.sh --key "$(TOOL_VERSIONS) threads $(THREADS)"
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+LEVELS := slice top
+RTL := $(sort $(wildcard rtl/*.sv))
+SETUP = flow/lib/setup.tcl flow/$(design)/setup.tcl
+design = cce_$*
+
+# Kit libraries as plain copies
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach family,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF, \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_$(corner)_nldm_*.lib*))))
+KIT = build/stamps/kit
+
+SLICE_CORNERS := SS TT FF
+
+.PHONY: all ci kit synth eq floorplan place clock views pictures checks early clean
+.PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
+.PHONY: views-slice $(SLICE_CORNERS:%=views-slice-%)
+
+all: eq clock views pictures checks
+
+ci: synth eq early
+
+synth: $(LEVELS:%=synth-%)
+eq: $(LEVELS:%=eq-%)
+floorplan: $(LEVELS:%=floorplan-%)
+place: $(LEVELS:%=place-%)
+clock: $(LEVELS:%=clock-%)
+views: views-slice
+pictures: $(LEVELS:%=picture-%)
+checks: $(LEVELS:%=check-%)
+early: $(LEVELS:%=early-%)
+
+kit:
+	@test -n "$(KIT_LIBS)" || { echo "kit: no ASAP7 libraries under $(KIT_LIB_DIR)" >&2; exit 1; }
+	@$(STAGE) kit --in $(KIT_LIBS) --out build/kit/lib -- \
+	  bash -c 'mkdir -p build/kit/lib && for lib in "$$@"; do name=$$(basename "$$lib" .gz); \
+	    gzip -dcf "$$lib" > build/kit/lib/$$name; done' kit $(KIT_LIBS)
+
+# Synthesis and equivalence
+$(LEVELS:%=synth-%): synth-%: kit
+	@$(STAGE) synth-$* \
+	  --in $(RTL) constraints/$(design).func.sdc constraints/$(design).sdc $(SETUP) $(SYNTH_SCRIPTS) $(KIT) \
+	  --out $(SYNTH_OUTPUTS) \
+	  --log build/$(design)/logs/synth.log \
+	  -- $(SYNTH_RUN) $(design)
+
+$(LEVELS:%=eq-%): eq-%: synth-%
+	@$(STAGE) eq-$* \
+	  --in $(SYNTH_OUTPUTS) $(EQUIV_SCRIPTS) $(KIT) \
+	  --out build/$(design)/eq/report.json \
+	  --log build/$(design)/logs/eq.log \
+	  -- $(EQUIV_RUN) $(design)
+
+# Place and route
+# The top reads the slice through its abstract and timing views.
+PNR_INPUTS = constraints/$(design).*.sdc constraints/$(design).sdc $(wildcard flow/lib/*.tcl) $(wildcard flow/$(design)/*.tcl) $(KIT)
+BLOCK_VIEWS_top := build/cce_slice/views
+
+floorplan-slice: synth-slice
+floorplan-top: synth-top views-slice
+$(LEVELS:%=floorplan-%): floorplan-%:
+	@$(STAGE) floorplan-$* \
+	  --in build/$(design)/synth/$(design).v $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
+	  --out build/$(design)/floorplan.odb build/$(design)/floorplan.def \
+	  --log build/$(design)/logs/floorplan.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/floorplan.tcl
+
+$(LEVELS:%=place-%): place-%: floorplan-%
+	@$(STAGE) place-$* \
+	  --in build/$(design)/floorplan.odb $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
+	  --out build/$(design)/place.odb build/$(design)/place.def \
+	  --log build/$(design)/logs/place.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/place.tcl
+
+$(LEVELS:%=clock-%): clock-%: place-%
+	@$(STAGE) clock-$* \
+	  --in build/$(design)/place.odb $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
+	  --out build/$(design)/cts.odb build/$(design)/cts.def \
+	  --log build/$(design)/logs/clock.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/clock.tcl
+
+# An ECO runs on request, for example make eco-slice ECO=edits.tcl ECO_FROM=cts
+ECO_FROM ?= cts
+$(LEVELS:%=eco-%): eco-%: clock-%
+	@test -n "$(ECO)" || { echo "eco-$*: name the edit script with ECO=FILE" >&2; exit 2; }
+	@$(STAGE) eco-$* \
+	  --in build/$(design)/$(ECO_FROM).odb $(ECO) $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
+	  --out build/$(design)/eco.odb build/$(design)/eco.def \
+	  --log build/$(design)/logs/eco.log \
+	  -- env LEVEL=$(design) ECO=$(ECO) ECO_FROM=$(ECO_FROM) $(PNR_RUN) flow/$(design)/eco.tcl
+
+# Slice abstract and timing views, one session a corner
+views-slice: $(SLICE_CORNERS:%=views-slice-%)
+$(SLICE_CORNERS:%=views-slice-%): views-slice-%: place-slice
+	@$(STAGE) views-slice-$* \
+	  --in build/cce_slice/place.odb constraints/cce_slice.func.sdc constraints/cce_slice.sdc \
+	    $(wildcard flow/lib/*.tcl) $(wildcard flow/cce_slice/*.tcl) $(KIT) \
+	  --out build/cce_slice/views/cce_slice_$*.lib $(if $(filter SS,$*),build/cce_slice/views/cce_slice.lef) \
+	  --log build/cce_slice/logs/views_$*.log \
+	  -- env LEVEL=cce_slice CORNER=$* $(PNR_RUN) flow/lib/views.tcl
+
+# Pictures and floorplan checks
+$(LEVELS:%=picture-%): picture-%: place-%
+	@$(STAGE) picture-$* \
+	  --in build/$(design)/place.def $(SETUP) scripts/picture.tcl $(BLOCK_VIEWS_$*) \
+	  --out build/$(design)/reports/$(design).png \
+	  --log build/$(design)/logs/picture.log \
+	  -- env LEVEL=$(design) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl
+
+$(LEVELS:%=check-%): check-%: place-%
+	@$(STAGE) check-$* \
+	  --in build/$(design)/place.odb $(SETUP) $(wildcard scripts/check_floorplan.*) \
+	  --log build/$(design)/logs/check.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Early sign-off of the constraints on the synthesized netlist
+$(LEVELS:%=early-%): early-%: synth-%
+	@$(STAGE) early-$* \
+	  --in build/$(design)/synth/$(design).v constraints/$(design).*.sdc constraints/$(design).sdc \
+	    $(wildcard signoff/$(design)*.toml) $(wildcard designs/$(design).json) \
+	  --log build/$(design)/logs/early.log \
+	  -- $(SIGNOFF) run signoff/$(design).toml --early build/$(design)/synth/$(design).v
+
+clean:
+	rm -rf build/kit build/stamps $(LEVELS:%=build/cce_%)

@@ -1,0 +1,32 @@
+# Top-level constraints, functional mode
+
+# Core and APB clocks
+set period(clk) 769
+set period(pclk) 10000
+create_clock -name clk -period $period(clk) [get_ports clk]
+create_clock -name pclk -period $period(pclk) [get_ports pclk]
+set_clock_uncertainty -setup 23.1 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# Scan shift is off in functional mode, so scan_en is held at 0.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/cce_top.sdc
+
+# Mark ports on the west edge
+input_budget clk 0.40 [get_ports {mark_valid* mark_data*}]
+output_budget clk 0.40 [get_ports mark_ready*]
+
+# Rate streams on the east edge
+output_budget clk 0.45 [get_ports {rate_valid* rate_data*}]
+input_budget clk 0.45 [get_ports rate_ready*]
+
+# APB port
+input_budget pclk 0.50 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+output_budget pclk 0.50 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Scan ports
+input_budget clk 0.50 [get_ports {scan_en scan_in*}]
+output_budget clk 0.50 [get_ports scan_out*]
