@@ -1,0 +1,72 @@
+// Lane crossbar
+
+module cce_crossbar
+  import cce_pkg::*;
+#(
+  localparam int BANK_ID_BITS = GROUP_BITS - INDEX_BITS,
+  localparam int LANE_ID_BITS = BANK_ID_BITS + 1
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic [MARK_PORTS-1:0]              grant_valid,
+  input  logic [MARK_PORTS*LANE_ID_BITS-1:0] grant_lane,
+  input  logic [MARK_PORTS*LANE_BITS-1:0]    grant_data,
+
+  output logic [2*BANKS-1:0]                 lane_sent,
+  output logic [2*BANKS-1:0]                 lane_valid,
+  output logic [2*BANKS*LANE_BITS-1:0]       lane_data
+);
+
+  localparam int LANES = 2 * BANKS;
+
+  logic [MARK_PORTS-1:0] select [LANES];
+  logic [LANE_BITS-1:0]  lane_data_next [LANES];
+
+  // Decode the port lanes
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < MARK_PORTS; p++) begin
+        select[l][p] = grant_valid[p]
+                     & (grant_lane[LANE_ID_BITS*p +: LANE_ID_BITS] == LANE_ID_BITS'(l));
+      end
+    end
+  end
+
+  // Gather the lanes
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_sent[l] = |select[l];
+      lane_data_next[l] = '0;
+      for (int p = 0; p < MARK_PORTS; p++) begin
+        lane_data_next[l] = lane_data_next[l]
+                          | ({LANE_BITS{select[l][p]}} & grant_data[LANE_BITS*p +: LANE_BITS]);
+      end
+    end
+  end
+
+  // Register the lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else begin
+      lane_valid <= lane_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_data[LANE_BITS*l +: LANE_BITS] <= lane_data_next[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        assert ((select[l] & (select[l] - 1'b1)) == '0)
+          else $error("lane %0d won by more than one port", l);
+      end
+    end
+  end
+
+endmodule
