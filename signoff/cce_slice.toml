@@ -1,0 +1,56 @@
+include = "signoff/cce_slice.limits.toml"
+design = "designs/cce_slice.json"
+
+[files]
+synth = "build/cce_slice/synth/cce_slice.v"
+def = "build/cce_slice/final.def"
+gds = "build/cce_slice/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# The drive file adds the port drivers for sign-off alone, since the timing views are written without them.
+[[mode]]
+name = "func"
+sdc = ["constraints/cce_slice.func.sdc", "constraints/cce_slice.drive.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cce_slice.shift.sdc", "constraints/cce_slice.drive.sdc"]
+
+# Slice port budgets, derived from the top's registers beside each edge
+[[timing.port]]
+name = ["mark_valid*", "mark_data*"]
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["mark_credit*"]
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["rate_*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["cfg_*", "dbg_*", "slice_id*", "rst_n"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
