@@ -1,0 +1,38 @@
+# Layout picture
+
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
+
+# Read the layout
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $sram_lef] {
+  read_lef $lef
+}
+if {$level eq "cce_top"} {
+  read_lef $slice_lef
+}
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_def $level_dir/$stage.def
+
+# Draw it without the supply grid and low metal, which would hide the cells
+set picture $report_dir/$level.png
+if {$stage ne "place"} {
+  set picture $report_dir/${level}_$stage.png
+}
+set options {}
+foreach layer {M1 M2 M3} {
+  lappend options -display_option [list Layers/$layer false]
+}
+foreach net {Power Ground} {
+  lappend options -display_option [list Nets/$net false]
+}
+file mkdir $report_dir
+file delete $picture
+save_image -width 5000 -display_option {{Misc/Scale bar} true} {*}$options $picture
+if {![file exists $picture]} {
+  error "picture: $picture was not written"
+}
+puts "picture: wrote $picture"
