@@ -3,11 +3,13 @@ Provins-CCE design review
 
 The plan of Provins-CCE was reviewed before any design work began. There were three independent reads, each given only the requirements and the plan. One read looked for faults in ordinary operation, one at limits, errors and mode changes, and one against the budgets. Each worked concrete cases through the plan by hand, with small calculations, and reported only faults that it could show with a failing case. Nothing was simulated or synthesized. Their findings are R1 to R14 below. The plan was changed for each of them, and no requirement was eased.
 
-The same reads recomputed the following and found them to hold: the SRAM read path (about 295 ps of 769 ps), the lane wire delay (about 0.6 ps/um with repeaters), the mark and rate port budgets, the pin counts against the track pitches, the minimum period of the SRAM at 740 ps, and the credits across the skew between the resets of the top and of the slices.
+The same reads recomputed the following and found them to hold: the SRAM read path (about 295 ps of 769 ps), the lane wire delay (about 0.6 ps/um with repeaters), the mark and rate port budgets, the pin counts against the track pitches, the minimum period of the SRAM at 740 ps, and the credits across the skew between the resets of the top and of the slices. These checks were made at four banks a slice.
 
 A second set of five cases, S1 to S5, was found later by reading the plan and the requirements, and again nothing was run. Each of them held for the plan, and each is fixed in *Provins-CCE specification* and *Provins-CCE interface*. Rule numbers below are those of *Provins-CCE specification*, section Bank pipeline, and the runs are those of its section Reference model and testbench.
 
-None of the covering runs has been run on the design yet. A later change to the architecture is reviewed in the same way and added to this table.
+Case T1 came from trial synthesis at four banks, not from a read, and its record is the runs record *Trial synthesis and the bank count*. It set the bank count to six, and the rows whose figures depend on the bank count now give them for six banks. The sizes that follow from the bank count were derived again in *Provins-CCE specification*, section Sizes and margins, and have not yet been read again.
+
+Trial synthesis at four banks is the only covering run recorded so far. A later change to the architecture is reviewed in the same way and added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ None of the covering runs has been run on the design yet. A later change to the 
    * - R2
      - The first allocator, two passes with bank and slice limits followed by the lane select, needs about 2 ns at the slow corner (1.6 ns in SLVT) against about 650 ps.
      - high
-     - Two lanes per bank and one pass, in which each port requests its head and one fallback and each bank grants two, heads first, within its credits. The grants are registered and the crossbar select runs in the next cycle. A queueing model accepts 15.91 records a cycle against the goal of 15.84.
+     - Two lanes per bank and one pass, in which each port requests its head and one fallback and each bank grants two, heads first, within its credits. The grants are registered and the crossbar select runs in the next cycle. A queueing model at four banks a slice accepts 15.91 records a cycle against the goal of 15.84.
      - ``workload`` (not built yet); placed timing of the allocator loop (not yet run)
    * - R3
      - After a core reset alone, marks are accepted about 135 cycles after release, but the configuration is sent again only by about cycle 340. A 4-cycle ``rst_n`` pulse is missed by the APB side 70% of the time, and then nothing is sent at all.
@@ -34,7 +36,7 @@ None of the covering runs has been run on the design yet. A later change to the 
      - A configuration-lost flag in the core, seen by the APB side as a level, starts the resend. Banks return no credits and run no scan until their SRAMs are initialized and the flag is clear.
      - ``core_reset`` (not built yet)
    * - R4
-     - The first count folded W into X2 and gave 13 stages where 14 are needed. At the onset of congestion a slice makes about two fast decreases a cycle but sends one update a cycle, so its backlog reaches about 79 and the last decreases leave about 90 cycles after their marks. An idle-engine test cannot see this.
+     - The first count folded W into X2 and gave 13 stages where 14 are needed. At the onset of congestion a slice makes about two fast decreases a cycle but sends one update a cycle. At six banks its backlog reaches about 118 and the last decreases leave about 130 cycles after their marks. An idle-engine test cannot see this.
      - high
      - The limit of 16 cycles applies to a mark that meets no queue, 14 stages with both port registers. Issue stops while the update queue lacks room (rule 3). The workload run reports the loaded latency, and the specification derives the onset.
      - ``latency`` (not built yet); loaded latency in ``workload`` (not built yet)
@@ -56,22 +58,22 @@ None of the covering runs has been run on the design yet. A later change to the 
    * - R8
      - At 3 banks a quarter of the records hash to a bank that does not exist and every window blocks. At 5 or 6 banks some banks never get a mark.
      - medium
-     - All widths follow from ``BANKS_PER_SLICE``. At 3, 5 or 6 banks the bank number is (8 hash bits x banks) >> 8.
-     - trial synthesis cell count at the chosen value (not yet run); the testbench at that value (not built yet)
+     - All widths follow from ``BANKS_PER_SLICE``. At 3, 5 or 6 banks the bank number is (8 hash bits x banks) >> 8. At the chosen 6 it is (h[20:13] x 6) >> 8 on a 24-bit CRC, and bank numbers 6 and 7 never occur.
+     - trial synthesis at 4 banks, which chose the value (T1); synthesis at 6 banks (not yet run); the testbench at 6 banks (not built yet)
    * - R9
-     - The top came to 1.85:1 and not 2:1, the figures of the slice itself gave 57% and not 62%, and the rate pins and the output arbiter fell on the SRAMs of bank 3.
+     - The top came to 1.85:1 and not 2:1, the figures of the slice itself gave 57% and not 62%, and the rate pins and the output arbiter fell on the SRAMs of the east bank.
      - medium
-     - Slice 115 x 100 um, top 586 x 292 um with a spine of 60 um, rate pins and arbiter below the SRAM band. On the estimates the slice gives 60.4%, and both outlines are set again from trial synthesis.
-     - floorplan check (not built yet)
+     - At six banks the slice is 146 x 120 um and the top 710 x 356 um (1.99:1) with a spine of 84 um, and the rate pins and the arbiter lie below the SRAM band. On the estimates the slice gives 62.2%, and both outlines are set again from the synthesis at six banks.
+     - floorplan check at 6 banks (not yet run)
    * - R10
      - Lane, spine and output registers, repeaters and the allocator bring the top to about 54,000 cells, not 35,000.
      - low
-     - The estimate is now about 50,000. The cell limit of the top stays at 70,000, twice the first estimate.
-     - trial synthesis cell count (not yet run)
+     - The estimate became about 50,000, and trial synthesis gave 52,967 at four banks. The planned size of the top stays at 70,000, twice the first estimate, and a netlist may hold 1.5 times that. At six banks the estimate is about 75,000, inside that bound, and the synthesis at six banks gives the figure.
+     - trial synthesis at 4 banks (52,967 cells); synthesis at 6 banks (not yet run)
    * - R11
      - The window entry had 33 bits and lacked the slice number that steering needs.
      - low
-     - Window entries of 36 bits and lanes of 31 bits.
+     - Window entries of 37 bits at six banks (13 bits of group, bytes and queue) and lanes of 31 bits.
      - ``workload`` (not built yet)
    * - R12
      - An APB read of one group as four 32-bit words can mix two states if an update lands between the words.
@@ -84,9 +86,9 @@ None of the covering runs has been run on the design yet. A later change to the 
      - ``slice_id[2:0]``, tied at the top, goes into the seed of every bank.
      - ``dither`` (not built yet)
    * - R14
-     - SRAM inputs need about 40 ps more hold at FF than a flop gives, 640 to 1,150 hold buffers a slice. The spine needs about 1,900 wires at its west end.
+     - SRAM inputs need about 40 ps more hold at FF than a flop gives, 960 to 1,730 hold buffers a slice at six banks. The spine needs about 2,600 wires at its west end.
      - note
-     - One hold buffer a pin or an early SRAM clock. The spine is widened to 60 um.
+     - One hold buffer a pin or an early SRAM clock. The spine is widened to 84 um, where the wires take about half of its tracks.
      - hold at FF in sign-off (not yet run); global-route overflow in the runs table (not yet run)
    * - S1
      - The scan set ``quiet`` at every end of a period. A group marked continuously, with alpha at 1.0 and rate 400, gets the timer decrease to 200 at the end of the period, and the next mark finds it quiet and cuts it to 100, in every period. A model written from the same rule agrees, so no test fails.
@@ -113,3 +115,8 @@ None of the covering runs has been run on the design yet. A later change to the 
      - medium
      - The core and each slice keep one written bit per register, cleared by core reset. ``cfg_lost`` clears only when all ten are set, and the APB side repeats full passes while it sees it (rule 6).
      - ``core_reset`` (not built yet)
+   * - T1
+     - At four banks trial synthesis gave 25,720 cells a slice, about 11,000 under the plan's size of 37,000. A bank alone is 6,657 cells, so five banks would give about 32,400 and six about 39,000.
+     - medium
+     - ``BANKS_PER_SLICE`` = 6: 48 banks, 6,144 groups, 96 SRAMs and 96 lanes, a 24-bit CRC, 13-bit group numbers, 12 scan chains a slice, and every size derived again. The top estimate rises to about 75,000 cells, above its limit (R10).
+     - trial synthesis record (*Trial synthesis and the bank count*); synthesis at 6 banks (not yet run)

@@ -1,7 +1,7 @@
 Provins-CCE interface
 =====================
 
-This page gives what you see at the ports and registers of Provins-CCE, at the top level ``cce_top`` and at the hardened partition ``cce_slice``. It is written so that a testbench can be built from it alone. Sizes assume ``BANKS_PER_SLICE = 4`` (eight slices, four banks each, 128 flow groups a bank).
+This page gives what you see at the ports and registers of Provins-CCE, at the top level ``cce_top`` and at the hardened partition ``cce_slice``. It is written so that a testbench can be built from it alone. Sizes assume ``BANKS_PER_SLICE = 6``, the value set after trial synthesis: eight slices of six banks, 128 flow groups a bank, 6,144 groups and 96 SRAMs in all.
 
 Clocks and resets
 -----------------
@@ -27,9 +27,9 @@ Clocks and resets
    * - ``scan_en``
      - in
      - Scan shift enable. It must be 0 in functional mode.
-   * - ``scan_in[95:0]``, ``scan_out[95:0]``
+   * - ``scan_in[114:0]``, ``scan_out[114:0]``
      - in, out
-     - Scan chains. Chains 0 to 79 belong to the slices (chain 10s+k is chain k of slice s), chains 80 to 94 hold ``clk`` flops of the top and chain 95 holds ``pclk`` flops. In the RTL, ``scan_out`` is 0.
+     - Scan chains. Chains 0 to 95 belong to the slices (chain 12s+k is chain k of slice s), chains 96 to 113 hold ``clk`` flops of the top and chain 114 holds ``pclk`` flops. In the RTL, ``scan_out`` is 0.
 
 Mark ports
 ----------
@@ -52,19 +52,33 @@ There are 16 mark ports. Port p uses ``mark_valid[p]``, ``mark_ready[p]`` and ``
      - ``queue``
      - Egress queue that marked the packet.
 
-``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It may rise before the engine is ready. Records taken then wait in the port's window until the banks have initialized their SRAMs, the configuration is complete (see `Configuration delivery`_) and the banks have returned their credits, and ``mark_ready`` falls once the window is full.
+``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It stays 0 until every one of the 48 banks has returned its first credit since the reset, which a bank does only once it has initialized its SRAMs and the configuration is complete (see `Configuration delivery`_). A record offered during that time simply waits.
 
 Flow group hash
 ~~~~~~~~~~~~~~~
 
-The flow group is a 12-bit CRC of the key. The CRC uses the polynomial x^12 + x^11 + x^3 + x^2 + x + 1 (0x80F without the top term) in Galois form, starts from 0xFFF, shifts the key in from bit 95 of the record down to bit 24, one bit per step, and has no final inversion or reflection. One step is:
+The flow group comes from a 24-bit CRC of the key. The CRC uses the polynomial 0x864CFB (x^24 + x^23 + x^18 + x^17 + x^14 + x^11 + x^10 + x^7 + x^6 + x^5 + x^4 + x^3 + x + 1, without the top term) in Galois form, starts from 0xFFFFFF, shifts the key in from bit 95 of the record down to bit 24, one bit per step, and has no final inversion or reflection. One step is:
 
 .. code-block:: text
 
-   feedback = state[11] ^ data_bit
-   state    = {state[10:0], 1'b0} ^ (feedback ? 12'h80F : 12'h000)
+   feedback = state[23] ^ data_bit
+   state    = {state[22:0], 1'b0} ^ (feedback ? 24'h864CFB : 24'h000000)
 
-The group ``g`` is the state after the 72 steps. Its fields are slice ``g[11:9]``, bank ``g[8:7]`` and index ``g[6:0]``.
+With h the state after the 72 steps, the group has three fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - slice, 3 bits
+     - h[23:21]
+   * - bank, 3 bits
+     - (h[20:13] x 6) >> 8, so 0 to 5
+   * - index, 7 bits
+     - h[6:0]
+
+The 13-bit group number is {slice, bank, index}. Bank numbers 6 and 7 are never used.
 
 The reference model computes the CRC bit by bit from this rule, and the RTL computes all 72 steps in parallel.
 
@@ -79,21 +93,21 @@ There are eight rate streams. Stream s uses ``rate_valid[s]``, ``rate_ready[s]``
    * - Bits
      - Field
      - Description
-   * - 47:36
+   * - 47:35
      - ``group``
-     - Flow group, 12 bits.
-   * - 35:16
+     - Flow group, 13 bits.
+   * - 34:15
      - ``rate``
      - New current rate, 20 bits.
-   * - 15:8
+   * - 14:7
      - ``queue``
      - Queue field of word A (the queue of the mark that caused the last fast decrease, 0 after initialization).
-   * - 7:6
+   * - 6:5
      - ``kind``
      - 0 increase, 1 timer decrease, 2 fast decrease. 3 is never sent.
-   * - 5:0
+   * - 4:0
      - ``stage``
-     - Stage after the event (0 after a decrease).
+     - Stage after the event (0 after a decrease), saturated at 31.
 
 The updates of one group always leave in the order in which their bank made them. Updates of different groups, and of different slices, have no defined order.
 
@@ -109,18 +123,18 @@ The APB port is an APB3 completer in the ``pclk`` domain: ``apb_psel``, ``apb_pe
      - Name
      - Access
      - Description
-   * - 0x00000 to 0x00024
+   * - 0x00000 to 0x1FFFC, where ``paddr[13:11]`` (the bank field) is 0 to 5
+     - group state
+     - read
+     - Word ``paddr[3:2]`` of flow group ``paddr[16:4]``, see `Group read`_.
+   * - 0x1F800 to 0x1F824
      - configuration registers 0 to 9
      - read, write
-     - See `Configuration registers`_. A read returns the value last written on APB (or the reset value).
-   * - 0x00040
+     - See `Configuration registers`_. A read returns the value last written on APB (or the reset value). The block lies where bank 7 of slice 7 would be, which has no groups.
+   * - 0x1F840
      - ``STATUS``
      - read
      - Bit 0 ``cfg_lost``: the core has lost its configuration and it is being sent again. Bit 1 ``core_reset``: the core is in reset. Bit 2 ``cfg_busy``: a configuration write is still on its way to the core. Other bits read 0.
-   * - 0x10000 to 0x1FFFC
-     - group state
-     - read
-     - Word ``paddr[3:2]`` of flow group ``paddr[15:4]``, see `Group read`_.
    * - any other address, or a write to ``STATUS`` or to group state
      - none
      -
@@ -140,52 +154,52 @@ Bits that are not listed are read as 0 and ignored on write.
      - Fields
      - Reset value
    * - 0
-     - 0x00
+     - 0x1F800
      - ``SCAN``
-     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 or 1 the scan takes at least half of every bank's issue slots, which is less than a bank needs for its share of 16 records a cycle.
+     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 a step is always due, so once a mark has taken one slot the scan takes every later one.
      - 0x0000_0007
    * - 1
-     - 0x04
+     - 0x1F804
      - ``ALPHA_PERIOD``
      - [14:0] alpha timer period, in scan visits of the group.
      - 0x0000_7FFF
    * - 2
-     - 0x08
+     - 0x1F808
      - ``RATE_PERIOD``
      - [14:0] rate timer (decrease period) period, in scan visits of the group.
      - 0x0000_7FFF
    * - 3
-     - 0x0C
+     - 0x1F80C
      - ``GAIN``
      - [3:0] ``alpha_shift`` (EWMA gain 2^-alpha_shift), [11:8] ``cong_shift`` (congestion sum scale).
      - 0x0000_0404
    * - 4
-     - 0x10
+     - 0x1F810
      - ``RATE_AI``
      - [19:0] additive increase step.
      - 0x0000_0400
    * - 5
-     - 0x14
+     - 0x1F814
      - ``RATE_HAI``
      - [19:0] hyper increase step.
      - 0x0000_2000
    * - 6
-     - 0x18
+     - 0x1F818
      - ``RATE_MIN``
      - [19:0] rate floor.
      - 0x0000_0100
    * - 7
-     - 0x1C
+     - 0x1F81C
      - ``RATE_MAX``
      - [19:0] rate ceiling.
      - 0x000F_FFFF
    * - 8
-     - 0x20
+     - 0x1F820
      - ``STAGES``
      - [5:0] ``fr_stages`` (fast recovery steps), [13:8] ``ai_stages`` (additive steps after them).
      - 0x0000_0505
    * - 9
-     - 0x24
+     - 0x1F824
      - ``DITHER``
      - [14:0] dither mask, ANDed with the bank's PRBS on every timer reload.
      - 0x0000_0000
@@ -265,12 +279,12 @@ A scan visit of a group does the following, in this order:
 
    Otherwise ``rate_timer`` decreases by 1.
 
-Both reloads in one visit use the same PRBS value. ``ALPHA_PERIOD`` and ``RATE_PERIOD`` set equal, with ``DITHER`` = 0, keep the two timers of every group in step, since both start at 0. Because both timers start at 0, the first visit of every group after initialization sends one update of kind 0 (with ``rate`` unchanged at 0xFFFFF if no mark came first).
+Both reloads in one visit use the same PRBS value. A reload is 15 bits wide, so a sum above 0x7FFF wraps. ``ALPHA_PERIOD`` and ``RATE_PERIOD`` set equal, with ``DITHER`` = 0, keep the two timers of every group in step, since both start at 0. Because both timers start at 0, the first visit of every group after initialization sends one update of kind 0 (with ``rate`` unchanged at 0xFFFFF if no mark came first).
 
 Scan
 ~~~~
 
-Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue, and a due step also takes the issue slot from marks when two or more steps are due, so the scan keeps its average rate under any load. At most three steps are held due. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 10'h000} at every core reset, so every bank of the engine has its own sequence.
+Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue, and a due step also takes the issue slot from marks when two or more steps are due, so the scan keeps its average rate under any load. At most three steps are held due. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 9'h000} at every core reset, so every bank of the engine has its own sequence.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -280,7 +294,7 @@ After a core reset every bank writes the initial values of both words into all 1
 Group read
 ~~~~~~~~~~
 
-A read of word w (``paddr[3:2]``) of group g (``paddr[15:4]``) returns bits 32w+31 to 32w of the 128-bit value {word B, word A}: word 0 is A[31:0], word 1 A[63:32], word 2 B[31:0] and word 3 B[63:32]. A read of word 0, or of any word of a group other than the one last latched in its slice, reads both words of the group in its bank as one operation and latches all 128 bits in the slice. Reads of words 1 to 3 of the latched group return the latch. So the four words read in order 0, 1, 2, 3 always come from one state of the group. The read is a bank operation, ordered with the marks and scan steps of its bank, so it sees every operation that the bank issued before it. It completes in some tens of ``clk`` cycles plus two synchronizer delays in each direction, and ``apb_pready`` stays 0 until then.
+A read of word w (``paddr[3:2]``) of group g (``paddr[16:4]``) returns bits 32w+31 to 32w of the 128-bit value {word B, word A}: word 0 is A[31:0], word 1 A[63:32], word 2 B[31:0] and word 3 B[63:32]. A read of word 0, or of any word of a group other than the one last latched in its slice, reads both words of the group in its bank as one operation and latches all 128 bits in the slice. Reads of words 1 to 3 of the latched group return the latch. So the four words read in order 0, 1, 2, 3 always come from one state of the group. The read is a bank operation, ordered with the marks and scan steps of its bank, so it sees every operation that the bank issued before it. It completes in some tens of ``clk`` cycles plus two synchronizer delays in each direction, and ``apb_pready`` stays 0 until then.
 
 If the core is in reset, or ``cfg_lost`` is 1, when a group read starts, or either rises before the read ends, the read ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 within a few ``pclk`` cycles. ``cfg_lost`` rises after every core reset and stays 1 for far longer than a ``pclk`` period, so even a core reset too short for the APB side to see ends an open read this way.
 
@@ -303,9 +317,9 @@ Ordering where requests meet
    * - A group read and marks or scan visits of the group
      - The read returns the state after every operation the bank issued before it and none after it.
    * - Two lanes writing one ingress FIFO in one cycle
-     - Both entries are kept, the lower lane first.
+     - Both entries are kept, the lower lane first. Lane 1 of a bank can carry a record while lane 0 is idle.
    * - Credits
-     - The top never sends a bank more records than it has free FIFO entries. Every issued entry returns one credit.
+     - The top never sends a bank more records than it has free FIFO entries. Every issued entry returns one credit. The top grants a bank one lane only while it holds 3 or more credits and two lanes only while it holds 4 or more, which keeps the lane count out of the allocator's one-cycle loop, so up to two FIFO entries of a bank can stay unused.
    * - A held rate stream
      - Updates wait in the bank's queue and the slice. When the queue of a bank is full, that bank stops issuing marks and scan steps. Its FIFO then fills, the top stops granting to it, the windows fill with records for the held slice and, in time, every ``mark_ready`` falls. Nothing is lost. When ``rate_ready`` returns, the updates leave in order.
    * - Two banks of one slice with updates
@@ -351,16 +365,16 @@ The top instantiates ``cce_slice`` eight times as ``u_slice_0`` to ``u_slice_7``
    * - ``clk``, ``rst_n``
      - in
      - Core clock and synchronized core reset (active low, synchronous).
-   * - ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, in, out
      - Scan. ``scan_out`` is 0 in the RTL.
    * - ``slice_id[2:0]``
      - in
      - Slice number, tied at the top. Goes into rate updates and the PRBS seeds.
-   * - ``mark_valid[7:0]``, ``mark_data[247:0]``
+   * - ``mark_valid[11:0]``, ``mark_data[371:0]``
      - in
      - Lanes 2b and 2b+1 feed bank b. Lane l is ``mark_data[31l+30:31l]``: index [30:24], bytes [23:8], queue [7:0]. A lane with ``mark_valid`` = 1 is written into the bank's ingress FIFO at that edge. The top sends only within its credits.
-   * - ``mark_credit[3:0]``
+   * - ``mark_credit[5:0]``
      - out
      - ``mark_credit[b]`` is 1 for one cycle for each entry that bank b takes from its FIFO, and 16 times (one per cycle) after the bank has initialized and ``cfg_lost`` is clear.
    * - ``rate_valid``, ``rate_ready``, ``rate_data[47:0]``
@@ -369,9 +383,9 @@ The top instantiates ``cce_slice`` eight times as ``u_slice_0`` to ``u_slice_7``
    * - ``cfg_valid``, ``cfg_addr[3:0]``, ``cfg_data[31:0]``
      - in
      - A configuration write, one cycle, to register ``cfg_addr`` of the slice's copy. The slice keeps its own ten written bits and its own ``cfg_lost``.
-   * - ``dbg_req_valid``, ``dbg_req_addr[10:0]``
+   * - ``dbg_req_valid``, ``dbg_req_addr[11:0]``
      - in
-     - A group read request, one cycle: bank [10:9], index [8:2], word [1:0]. The top sends a new request only after the response to the last one.
+     - A group read request, one cycle: bank [11:9], index [8:2], word [1:0]. The top sends a new request only after the response to the last one.
    * - ``dbg_rsp_valid``, ``dbg_rsp_data[31:0]``
      - out
      - The response, one cycle, with the word.
