@@ -3,7 +3,7 @@
 module cce_allocator
   import cce_pkg::*;
 #(
-  localparam int BANK_ID_BITS = GROUP_BITS - INDEX_BITS
+  localparam int BANK_ID_BITS = $clog2(BANKS)
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -25,6 +25,7 @@ module cce_allocator
 
   localparam int PORTS = MARK_PORTS;
   localparam int PORT_BITS = $clog2(PORTS);
+  localparam int BANK_CODES = 2 ** BANK_ID_BITS;
 
   logic [PORT_BITS-1:0] start_port;
   logic [PORTS-1:0]     priority_mask;
@@ -40,6 +41,26 @@ module cce_allocator
   logic [BANKS-1:0] credit_one;
   logic [BANKS-1:0] credit_two;
   logic [BANKS-1:0] returned;
+
+  logic [BANK_CODES-1:0] code_credit_one;
+  logic [BANK_CODES-1:0] code_credit_two;
+
+  // Find the hash's code of a bank
+  function automatic int odd_part(int value);
+    int result;
+    result = value;
+    while (result % 2 == 0) begin
+      result = result / 2;
+    end
+    return result;
+  endfunction
+
+  localparam int BLOCK_BANKS = odd_part(BANKS_PER_SLICE);
+  localparam int OFFSET_BITS = $clog2(BLOCK_BANKS);
+
+  function automatic int bank_code(int bank);
+    return (bank / BLOCK_BANKS) * 2 ** OFFSET_BITS + bank % BLOCK_BANKS;
+  endfunction
 
   // Count bits up to two
   function automatic logic [1:0] count_to_two(input logic [2*PORTS-1:0] bits);
@@ -116,17 +137,28 @@ module cce_allocator
     end
   end
 
+  // Spread the credit flags over the bank codes
+  // Codes that name no bank read as 0. The hash never makes them.
+  always_comb begin
+    code_credit_one = '0;
+    code_credit_two = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      code_credit_one[bank_code(b)] = credit_one[b];
+      code_credit_two[bank_code(b)] = credit_two[b];
+    end
+  end
+
   // Grant within credits
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       head_slot[p] = head_rank[p][0];
       fallback_slot[p] = fallback_rank[p][0];
       head_grant[p] = head_valid[p]
-                    & (head_rank[p][0] ? ~head_rank[p][1] & credit_two[head_bank_of[p]]
-                                       : credit_one[head_bank_of[p]]);
+                    & (head_rank[p][0] ? ~head_rank[p][1] & code_credit_two[head_bank_of[p]]
+                                       : code_credit_one[head_bank_of[p]]);
       fallback_grant[p] = fallback_valid[p]
-                        & (fallback_rank[p][0] ? ~fallback_rank[p][1] & credit_two[fallback_bank_of[p]]
-                                               : credit_one[fallback_bank_of[p]]);
+                        & (fallback_rank[p][0] ? ~fallback_rank[p][1] & code_credit_two[fallback_bank_of[p]]
+                                               : code_credit_one[fallback_bank_of[p]]);
     end
   end
 

@@ -3,16 +3,16 @@
 module cce_apb_group_forward
   import cce_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       group_req,
-  input  logic [13:0]                group_hold_addr,
-  output logic                       group_ack,
-  output logic [31:0]                group_hold_data,
-  output logic [SLICES-1:0]          dbg_req_valid,
-  output logic [DBG_ADDR_BITS-1:0]   dbg_req_addr,
-  input  logic [SLICES-1:0]          dbg_rsp_valid,
-  input  logic [SLICES*32-1:0]       dbg_rsp_data
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                group_req,
+  input  logic [SLICE_BITS+DBG_ADDR_BITS-1:0] group_hold_addr,
+  output logic                                group_ack,
+  output logic [31:0]                         group_hold_data,
+  output logic [SLICES-1:0]                   dbg_req_valid,
+  output logic [DBG_ADDR_BITS-1:0]            dbg_req_addr,
+  input  logic [SLICES-1:0]                   dbg_rsp_valid,
+  input  logic [SLICES*32-1:0]                dbg_rsp_data
 );
 
   typedef enum logic [1:0] {
@@ -27,7 +27,7 @@ module cce_apb_group_forward
   logic                        awake;
   logic                        req_sync;
   logic                        aborted;
-  logic [$clog2(SLICES)-1:0]   slice;
+  logic [SLICE_BITS-1:0]       slice;
 
   cce_sync #(
     .WIDTH       (1),
@@ -101,8 +101,8 @@ module cce_apb_group_forward
   // Capture the held address
   always_ff @(posedge clk) begin
     if (state == IDLE && req_sync && awake) begin
-      slice <= group_hold_addr[13:11];
-      dbg_req_addr <= group_hold_addr[10:0];
+      slice <= group_hold_addr[DBG_ADDR_BITS +: SLICE_BITS];
+      dbg_req_addr <= group_hold_addr[DBG_ADDR_BITS-1:0];
     end
   end
 

@@ -1,18 +1,20 @@
 // APB side of the group read
 
-module cce_apb_group_request (
-  input  logic        pclk,
-  input  logic        presetn_sync,
-  input  logic        abort,
-  input  logic        start,
-  input  logic [13:0] start_addr,
-  output logic        done,
-  output logic        error,
-  output logic [31:0] data,
-  output logic        group_req,
-  output logic [13:0] group_hold_addr,
-  input  logic        group_ack,
-  input  logic [31:0] group_hold_data
+module cce_apb_group_request
+  import cce_pkg::*;
+(
+  input  logic                                pclk,
+  input  logic                                presetn_sync,
+  input  logic                                abort,
+  input  logic                                start,
+  input  logic [SLICE_BITS+DBG_ADDR_BITS-1:0] start_addr,
+  output logic                                done,
+  output logic                                error,
+  output logic [31:0]                         data,
+  output logic                                group_req,
+  output logic [SLICE_BITS+DBG_ADDR_BITS-1:0] group_hold_addr,
+  input  logic                                group_ack,
+  input  logic [31:0]                         group_hold_data
 );
 
   typedef enum logic [1:0] {

@@ -3,31 +3,34 @@
 module cce_apb_port
   import cce_pkg::*;
 (
-  input  logic                     pclk,
-  input  logic                     presetn_sync,
-  input  logic                     psel,
-  input  logic                     penable,
-  input  logic                     pwrite,
-  input  logic [16:2]              paddr,
-  input  logic [RATE_BITS-1:0]     pwdata,
-  output logic [31:0]              prdata,
-  output logic                     pready,
-  output logic                     pslverr,
-  output logic                     write_valid,
-  output logic [CFG_ADDR_BITS-1:0] write_index,
-  output logic [RATE_BITS-1:0]     write_data,
-  input  logic [CFG_REGS*32-1:0]   values,
-  input  logic                     cfg_lost,
-  input  logic                     core_reset,
-  input  logic                     cfg_busy,
-  output logic                     group_start,
-  output logic [13:0]              group_addr,
-  input  logic                     group_done,
-  input  logic                     group_error,
-  input  logic [31:0]              group_data
+  input  logic                                pclk,
+  input  logic                                presetn_sync,
+  input  logic                                psel,
+  input  logic                                penable,
+  input  logic                                pwrite,
+  input  logic [APB_ADDR_BITS-1:2]            paddr,
+  input  logic [RATE_BITS-1:0]                pwdata,
+  output logic [31:0]                         prdata,
+  output logic                                pready,
+  output logic                                pslverr,
+  output logic                                write_valid,
+  output logic [CFG_ADDR_BITS-1:0]            write_index,
+  output logic [RATE_BITS-1:0]                write_data,
+  input  logic [CFG_REGS*32-1:0]              values,
+  input  logic                                cfg_lost,
+  input  logic                                core_reset,
+  input  logic                                cfg_busy,
+  output logic                                group_start,
+  output logic [SLICE_BITS+DBG_ADDR_BITS-1:0] group_addr,
+  input  logic                                group_done,
+  input  logic                                group_error,
+  input  logic [31:0]                         group_data
 );
 
-  localparam logic [16:0] STATUS_ADDR = 17'h0_0040;
+  localparam int GROUP_ADDR_BITS = SLICE_BITS + DBG_ADDR_BITS;
+  localparam int REGISTER_LSB = 2;
+  localparam int BLOCK_LSB = REGISTER_LSB + CFG_ADDR_BITS;
+  localparam int BANK_LSB = REGISTER_LSB + 2 + INDEX_BITS;
 
   logic        access;
   logic        waiting;
@@ -39,9 +42,12 @@ module cce_apb_port
   logic [31:0] config_value;
 
   // Decode
-  assign is_config = (paddr[16:6] == '0) && (int'(paddr[5:2]) < CFG_REGS);
-  assign is_status = (paddr[16:2] == STATUS_ADDR[16:2]);
-  assign is_group = paddr[16];
+  // The configuration block starts on a 16-word boundary, so the low word bits give the register number.
+  // The block and STATUS lie where bank 7 of slice 7 would be, so they never decode as group state.
+  assign is_config = (paddr[APB_ADDR_BITS-1:BLOCK_LSB] == APB_CFG_BASE[APB_ADDR_BITS-1:BLOCK_LSB])
+                  && (int'(paddr[BLOCK_LSB-1:REGISTER_LSB]) < CFG_REGS);
+  assign is_status = (paddr == APB_STATUS[APB_ADDR_BITS-1:REGISTER_LSB]);
+  assign is_group = (int'(paddr[BANK_LSB +: BANK_BITS]) < BANKS_PER_SLICE);
 
   assign status = {29'd0, cfg_busy, core_reset, cfg_lost};
 
@@ -49,7 +55,7 @@ module cce_apb_port
   always_comb begin
     config_value = '0;
     for (int i = 0; i < CFG_REGS; i++) begin
-      if (int'(paddr[5:2]) == i) begin
+      if (int'(paddr[BLOCK_LSB-1:REGISTER_LSB]) == i) begin
         config_value = values[i*32 +: 32];
       end
     end
@@ -68,11 +74,11 @@ module cce_apb_port
   assign access = psel && penable && !pready && !waiting && awake[1];
 
   assign write_valid = access && is_config && pwrite;
-  assign write_index = paddr[5:2];
+  assign write_index = paddr[BLOCK_LSB-1:REGISTER_LSB];
   assign write_data = pwdata;
 
   assign group_start = access && is_group && !pwrite;
-  assign group_addr = paddr[15:2];
+  assign group_addr = paddr[REGISTER_LSB +: GROUP_ADDR_BITS];
 
   // Response
   always_ff @(posedge pclk) begin

@@ -6,36 +6,37 @@ module cce_bank
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic [2:0]             slice_id,
+  input  logic [SLICE_BITS-1:0]  slice_id,
   input  logic [BANK_BITS-1:0]   bank_id,
   input  logic [1:0]             lane_valid,
   input  logic [2*LANE_BITS-1:0] lane_data,
   output logic                   credit,
   input  logic                   cfg_ready,
   input  logic [7:0]             scan_interval,
-  input  logic [14:0]            alpha_period,
-  input  logic [14:0]            rate_period,
+  input  logic [TIMER_BITS-1:0]  alpha_period,
+  input  logic [TIMER_BITS-1:0]  rate_period,
   input  logic [3:0]             alpha_shift,
   input  logic [3:0]             cong_shift,
-  input  logic [19:0]            rate_ai,
-  input  logic [19:0]            rate_hai,
-  input  logic [19:0]            rate_min,
-  input  logic [19:0]            rate_max,
-  input  logic [5:0]             fr_stages,
-  input  logic [5:0]             ai_stages,
-  input  logic [14:0]            dither_mask,
+  input  logic [RATE_BITS-1:0]   rate_ai,
+  input  logic [RATE_BITS-1:0]   rate_hai,
+  input  logic [RATE_BITS-1:0]   rate_min,
+  input  logic [RATE_BITS-1:0]   rate_max,
+  input  logic [STAGE_BITS-1:0]  fr_stages,
+  input  logic [STAGE_BITS-1:0]  ai_stages,
+  input  logic [PRBS_BITS-1:0]   dither_mask,
   input  logic                   dbg_valid,
-  input  logic [6:0]             dbg_index,
+  input  logic [INDEX_BITS-1:0]  dbg_index,
   output logic                   dbg_done,
-  output logic [127:0]           dbg_data,
+  output logic [2*WORD_BITS-1:0] dbg_data,
   output logic                   upd_valid,
-  output logic [47:0]            upd_data,
+  output logic [UPDATE_BITS-1:0] upd_data,
   output logic                   upd_fast,
   input  logic                   upd_pop
 );
 
   localparam int QUEUE_COUNT_BITS = $clog2(UPDATE_QUEUE_DEPTH + 1);
   localparam int STARTUP_BITS = $clog2(FIFO_DEPTH);
+  localparam int SEED_SHIFT = PRBS_BITS - SLICE_BITS - BANK_BITS;
   localparam logic [1:0] MAX_DUE = 2'd3;
 
   typedef logic [INDEX_BITS-1:0] index_t;
@@ -172,7 +173,7 @@ module cce_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_index <= '0;
-      prbs <= PRBS_SEED ^ {slice_id, bank_id, 10'h000};
+      prbs <= PRBS_SEED ^ {slice_id, bank_id, SEED_SHIFT'(0)};
     end else if (issue_scan) begin
       scan_index <= scan_index + 1'b1;
       prbs <= prbs_advanced;
@@ -580,7 +581,14 @@ module cce_bank
   end
 
   // Queue the update at the end of X2
-  logic [UPDATE_BITS-1:0] update_record;
+  // Send stages above 31 as 31, because the record has five stage bits.
+  logic [STAGE_BITS-1:0]        update_stage;
+  logic [UPDATE_STAGE_BITS-1:0] update_stage_sent;
+  logic [UPDATE_BITS-1:0]       update_record;
+
+  assign update_stage = word_a_next[STAGE_LSB +: STAGE_BITS];
+  assign update_stage_sent = (update_stage[STAGE_BITS-1:UPDATE_STAGE_BITS] != '0) ? '1
+                           : update_stage[UPDATE_STAGE_BITS-1:0];
 
   assign update_record = {
     slice_id,
@@ -589,7 +597,7 @@ module cce_bank
     word_a_next[RATE_BITS-1:0],
     word_a_next[QUEUE_LSB +: QUEUE_BITS],
     x2_kind,
-    word_a_next[STAGE_LSB +: STAGE_BITS]
+    update_stage_sent
   };
 
   cce_update_queue u_queue (

@@ -3,64 +3,66 @@
 module cce_control
   import cce_pkg::*;
 (
-  input  logic                       pclk,
-  input  logic                       presetn,
-  input  logic                       apb_psel,
-  input  logic                       apb_penable,
-  input  logic                       apb_pwrite,
-  input  logic [16:0]                apb_paddr,
-  input  logic [31:0]                apb_pwdata,
-  output logic [31:0]                apb_prdata,
-  output logic                       apb_pready,
-  output logic                       apb_pslverr,
-  input  logic                       clk,
-  input  logic                       rst_n,
-  input  logic                       scan_en,
-  output logic                       core_rst_n,
-  output logic                       slice_rst_n,
-  output logic                       cfg_valid,
-  output logic [CFG_ADDR_BITS-1:0]   cfg_addr,
-  output logic [31:0]                cfg_data,
-  output logic [SLICES-1:0]          dbg_req_valid,
-  output logic [DBG_ADDR_BITS-1:0]   dbg_req_addr,
-  input  logic [SLICES-1:0]          dbg_rsp_valid,
-  input  logic [SLICES*32-1:0]       dbg_rsp_data
+  input  logic                     pclk,
+  input  logic                     presetn,
+  input  logic                     apb_psel,
+  input  logic                     apb_penable,
+  input  logic                     apb_pwrite,
+  input  logic [APB_ADDR_BITS-1:0] apb_paddr,
+  input  logic [31:0]              apb_pwdata,
+  output logic [31:0]              apb_prdata,
+  output logic                     apb_pready,
+  output logic                     apb_pslverr,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  output logic                     core_rst_n,
+  output logic                     slice_rst_n,
+  output logic                     cfg_valid,
+  output logic [CFG_ADDR_BITS-1:0] cfg_addr,
+  output logic [31:0]              cfg_data,
+  output logic [SLICES-1:0]        dbg_req_valid,
+  output logic [DBG_ADDR_BITS-1:0] dbg_req_addr,
+  input  logic [SLICES-1:0]        dbg_rsp_valid,
+  input  logic [SLICES*32-1:0]     dbg_rsp_data
 );
 
-  logic                     presetn_sync;
-  logic                     core_reset;
+  localparam int GROUP_ADDR_BITS = SLICE_BITS + DBG_ADDR_BITS;
 
-  logic                     write_valid;
-  logic [CFG_ADDR_BITS-1:0] write_index;
-  logic [RATE_BITS-1:0]     write_data;
-  logic [CFG_REGS*32-1:0]   values;
-  logic [CFG_REGS-1:0]      pending;
-  logic                     take_valid;
-  logic [CFG_ADDR_BITS-1:0] take_index;
-  logic                     resend;
-  logic                     sender_busy;
-  logic                     cfg_lost;
-  logic                     cfg_busy;
+  logic                       presetn_sync;
+  logic                       core_reset;
 
-  logic                     cfg_req;
-  logic [CFG_ADDR_BITS-1:0] cfg_hold_addr;
-  logic [RATE_BITS-1:0]     cfg_hold_data;
-  logic                     cfg_ack;
-  logic                     cfg_lost_core;
+  logic                       write_valid;
+  logic [CFG_ADDR_BITS-1:0]   write_index;
+  logic [RATE_BITS-1:0]       write_data;
+  logic [CFG_REGS*32-1:0]     values;
+  logic [CFG_REGS-1:0]        pending;
+  logic                       take_valid;
+  logic [CFG_ADDR_BITS-1:0]   take_index;
+  logic                       resend;
+  logic                       sender_busy;
+  logic                       cfg_lost;
+  logic                       cfg_busy;
 
-  logic                     group_abort;
-  logic                     group_start;
-  logic [13:0]              group_addr;
-  logic                     group_done;
-  logic                     group_error;
-  logic [31:0]              group_data;
-  logic                     group_req;
-  logic [13:0]              group_hold_addr;
-  logic                     group_ack;
-  logic [31:0]              group_hold_data;
+  logic                       cfg_req;
+  logic [CFG_ADDR_BITS-1:0]   cfg_hold_addr;
+  logic [RATE_BITS-1:0]       cfg_hold_data;
+  logic                       cfg_ack;
+  logic                       cfg_lost_core;
+
+  logic                       group_abort;
+  logic                       group_start;
+  logic [GROUP_ADDR_BITS-1:0] group_addr;
+  logic                       group_done;
+  logic                       group_error;
+  logic [31:0]                group_data;
+  logic                       group_req;
+  logic [GROUP_ADDR_BITS-1:0] group_hold_addr;
+  logic                       group_ack;
+  logic [31:0]                group_hold_data;
 
   // Inputs read nowhere in this block
-  logic [14:0]              unused_inputs;
+  logic [14:0]                unused_inputs;
   assign unused_inputs = {scan_en, apb_paddr[1:0], apb_pwdata[31:RATE_BITS]};
 
   // Resets
@@ -86,7 +88,7 @@ module cce_control
     .psel         (apb_psel),
     .penable      (apb_penable),
     .pwrite       (apb_pwrite),
-    .paddr        (apb_paddr[16:2]),
+    .paddr        (apb_paddr[APB_ADDR_BITS-1:2]),
     .pwdata       (apb_pwdata[RATE_BITS-1:0]),
     .prdata       (apb_prdata),
     .pready       (apb_pready),

@@ -3,7 +3,7 @@
 module cce_crossbar
   import cce_pkg::*;
 #(
-  localparam int BANK_ID_BITS = GROUP_BITS - INDEX_BITS,
+  localparam int BANK_ID_BITS = $clog2(BANKS),
   localparam int LANE_ID_BITS = BANK_ID_BITS + 1
 ) (
   input  logic                               clk,
@@ -23,12 +23,32 @@ module cce_crossbar
   logic [MARK_PORTS-1:0] select [LANES];
   logic [LANE_BITS-1:0]  lane_data_next [LANES];
 
+  // Find the hash's code of a bank
+  function automatic int odd_part(int value);
+    int result;
+    result = value;
+    while (result % 2 == 0) begin
+      result = result / 2;
+    end
+    return result;
+  endfunction
+
+  localparam int BLOCK_BANKS = odd_part(BANKS_PER_SLICE);
+  localparam int OFFSET_BITS = $clog2(BLOCK_BANKS);
+
+  function automatic int bank_code(int bank);
+    return (bank / BLOCK_BANKS) * 2 ** OFFSET_BITS + bank % BLOCK_BANKS;
+  endfunction
+
   // Decode the port lanes
+  // A grant names its lane as {bank code, lane of the bank}, and lane l belongs
+  // to engine bank l / 2.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int p = 0; p < MARK_PORTS; p++) begin
         select[l][p] = grant_valid[p]
-                     & (grant_lane[LANE_ID_BITS*p +: LANE_ID_BITS] == LANE_ID_BITS'(l));
+                     & (grant_lane[LANE_ID_BITS*p +: LANE_ID_BITS]
+                        == LANE_ID_BITS'(2 * bank_code(l / 2) + l % 2));
       end
     end
   end

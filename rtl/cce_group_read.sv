@@ -3,30 +3,34 @@
 module cce_group_read
   import cce_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           dbg_req_valid,
-  input  logic [DBG_ADDR_BITS-1:0]       dbg_req_addr,
-  output logic [BANKS_PER_SLICE-1:0]     dbg_valid,
-  output logic [INDEX_BITS-1:0]          dbg_index,
-  input  logic [BANKS_PER_SLICE-1:0]     dbg_done,
-  input  logic [BANKS_PER_SLICE*128-1:0] dbg_data,
-  output logic                           dbg_rsp_valid,
-  output logic [31:0]                    dbg_rsp_data
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   dbg_req_valid,
+  input  logic [DBG_ADDR_BITS-1:0]               dbg_req_addr,
+  output logic [BANKS_PER_SLICE-1:0]             dbg_valid,
+  output logic [INDEX_BITS-1:0]                  dbg_index,
+  input  logic [BANKS_PER_SLICE-1:0]             dbg_done,
+  input  logic [BANKS_PER_SLICE*2*WORD_BITS-1:0] dbg_data,
+  output logic                                   dbg_rsp_valid,
+  output logic [31:0]                            dbg_rsp_data
 );
 
-  logic [BANK_BITS-1:0]  request_bank;
-  logic [INDEX_BITS-1:0] request_index;
-  logic [1:0]            request_word;
-  logic                  hit;
+  localparam int GROUP_STATE_BITS = 2 * WORD_BITS;
 
-  logic                  busy;
-  logic                  latch_valid;
-  logic [BANK_BITS-1:0]  latch_bank;
-  logic [INDEX_BITS-1:0] latch_index;
-  logic [1:0]            latch_word;
-  logic [127:0]          latch_data;
-  logic [127:0]          bank_data;
+  logic [BANK_BITS-1:0]        request_bank;
+  logic [INDEX_BITS-1:0]       request_index;
+  logic [1:0]                  request_word;
+  logic                        hit;
+  logic                        known;
+
+  logic                        busy;
+  logic                        latch_valid;
+  logic [BANK_BITS-1:0]        latch_bank;
+  logic [INDEX_BITS-1:0]       latch_index;
+  logic [1:0]                  latch_word;
+  logic [GROUP_STATE_BITS-1:0] latch_data;
+  logic [GROUP_STATE_BITS-1:0] bank_data;
+  logic                        bank_done;
 
   assign request_bank = dbg_req_addr[DBG_ADDR_BITS-1 -: BANK_BITS];
   assign request_index = dbg_req_addr[2 +: INDEX_BITS];
@@ -36,7 +40,20 @@ module cce_group_read
   assign hit = latch_valid && (request_word != 2'd0)
             && (request_bank == latch_bank) && (request_index == latch_index);
 
-  assign bank_data = dbg_data[latch_bank*128 +: 128];
+  // Answer a bank number that the slice does not have at once with 0, so that a stray request can't hang
+  assign known = (int'(request_bank) < BANKS_PER_SLICE);
+
+  // Select the latched bank
+  always_comb begin
+    bank_done = 1'b0;
+    bank_data = '0;
+    for (int b = 0; b < BANKS_PER_SLICE; b++) begin
+      if (int'(latch_bank) == b) begin
+        bank_done = dbg_done[b];
+        bank_data = dbg_data[b*GROUP_STATE_BITS +: GROUP_STATE_BITS];
+      end
+    end
+  end
 
   // Control
   always_ff @(posedge clk) begin
@@ -49,15 +66,17 @@ module cce_group_read
       dbg_valid <= '0;
       dbg_rsp_valid <= 1'b0;
       if (dbg_req_valid && !busy) begin
-        if (hit) begin
+        if (hit || !known) begin
           dbg_rsp_valid <= 1'b1;
         end else begin
           busy <= 1'b1;
           latch_valid <= 1'b0;
-          dbg_valid[request_bank] <= 1'b1;
+          for (int b = 0; b < BANKS_PER_SLICE; b++) begin
+            dbg_valid[b] <= (int'(request_bank) == b);
+          end
         end
       end
-      if (busy && dbg_done[latch_bank]) begin
+      if (busy && bank_done) begin
         busy <= 1'b0;
         latch_valid <= 1'b1;
         dbg_rsp_valid <= 1'b1;
@@ -70,6 +89,8 @@ module cce_group_read
     if (dbg_req_valid && !busy) begin
       if (hit) begin
         dbg_rsp_data <= latch_data[request_word*32 +: 32];
+      end else if (!known) begin
+        dbg_rsp_data <= '0;
       end else begin
         latch_bank <= request_bank;
         latch_index <= request_index;
@@ -77,9 +98,17 @@ module cce_group_read
         dbg_index <= request_index;
       end
     end
-    if (busy && dbg_done[latch_bank]) begin
+    if (busy && bank_done) begin
       latch_data <= bank_data;
       dbg_rsp_data <= bank_data[latch_word*32 +: 32];
+    end
+  end
+
+  // Check that the control sends only banks that exist
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!dbg_req_valid || known)
+      else $error("group read of bank %0d, which the slice does not have", request_bank);
     end
   end
 

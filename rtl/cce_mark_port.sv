@@ -2,7 +2,9 @@
 
 module cce_mark_port
   import cce_pkg::*;
-(
+#(
+  localparam int BANK_ID_BITS = $clog2(BANKS)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -20,8 +22,9 @@ module cce_mark_port
 
   logic                 accept;
   logic                 held_next;
-  logic [MARK_BITS-1:0] record;
-  logic [GROUP_BITS-1:0] group;
+  logic [MARK_BITS-1:0]    record;
+  logic [BANK_ID_BITS-1:0] bank;
+  logic [INDEX_BITS-1:0]   index;
 
   assign accept = mark_valid & mark_ready;
   assign held_next = accept | (entry_valid & ~entry_take);
@@ -55,9 +58,10 @@ module cce_mark_port
   // Hash the key
   cce_hash u_hash (
     .key   (record[MARK_BITS-1:MARK_BITS-KEY_BITS]),
-    .group (group)
+    .bank  (bank),
+    .index (index)
   );
 
-  assign entry = {group, record[BYTES_BITS+QUEUE_BITS-1:0]};
+  assign entry = {bank, index, record[BYTES_BITS+QUEUE_BITS-1:0]};
 
 endmodule

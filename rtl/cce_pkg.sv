@@ -3,13 +3,14 @@
 package cce_pkg;
 
   // Sizing
-  localparam int BANKS_PER_SLICE = 4;
+  localparam int BANKS_PER_SLICE = 6;
   localparam int SLICES = 8;
   localparam int BANKS = SLICES * BANKS_PER_SLICE;
   localparam int GROUPS_PER_BANK = 128;
   localparam int BANK_BITS = $clog2(BANKS_PER_SLICE);
   localparam int INDEX_BITS = 7;
-  localparam int GROUP_BITS = 12;
+  localparam int SLICE_BITS = $clog2(SLICES);
+  localparam int GROUP_BITS = SLICE_BITS + BANK_BITS + INDEX_BITS;
   localparam int SLICE_GROUP_BITS = BANK_BITS + INDEX_BITS;
 
   // Ports and lanes
@@ -30,6 +31,7 @@ package cce_pkg;
   localparam int RATE_STREAMS = SLICES;
   localparam int UPDATE_BITS = 48;
   localparam int UPDATE_QUEUE_DEPTH = 8;
+  localparam int UPDATE_STAGE_BITS = UPDATE_BITS - GROUP_BITS - 20 - QUEUE_BITS - 2;
   localparam logic [1:0] KIND_INCREASE = 2'd0;
   localparam logic [1:0] KIND_TIMER_DECREASE = 2'd1;
   localparam logic [1:0] KIND_FAST_DECREASE = 2'd2;
@@ -76,15 +78,22 @@ package cce_pkg;
   localparam int PRBS_STEPS = 8;
 
   // Hash
-  localparam logic [GROUP_BITS-1:0] HASH_POLY = 12'h80F;
-  localparam logic [GROUP_BITS-1:0] HASH_INIT = 12'hFFF;
+  localparam int HASH_BITS = 24;
+  localparam logic [HASH_BITS-1:0] HASH_POLY = 24'h864CFB;
+  localparam logic [HASH_BITS-1:0] HASH_INIT = 24'hFFFFFF;
+  localparam int HASH_SELECT_BITS = 8;
+
+  // APB map
+  localparam int APB_ADDR_BITS = 17;
+  localparam logic [APB_ADDR_BITS-1:0] APB_CFG_BASE = 17'h1F800;
+  localparam logic [APB_ADDR_BITS-1:0] APB_STATUS = 17'h1F840;
 
   // Group read
   localparam int DBG_ADDR_BITS = SLICE_GROUP_BITS + 2;
 
   // Scan chains
-  localparam int SLICE_SCAN_CHAINS = 10;
-  localparam int TOP_CORE_SCAN_CHAINS = 15;
+  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int TOP_CORE_SCAN_CHAINS = 18;
   localparam int TOP_APB_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_APB_SCAN_CHAINS;
 

@@ -3,7 +3,7 @@
 module cce_window
   import cce_pkg::*;
 #(
-  localparam int BANK_ID_BITS = GROUP_BITS - INDEX_BITS,
+  localparam int BANK_ID_BITS = $clog2(BANKS),
   localparam int LANE_ID_BITS = BANK_ID_BITS + 1
 ) (
   input  logic                    clk,
