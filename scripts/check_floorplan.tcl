@@ -167,9 +167,9 @@ proc scan_loads {net} {
   return $found
 }
 
-# Whether a net reaches a pin of a hard block through buffers, forwards to loads or back to
-# its driver
-proc reaches_block {net direction} {
+# The hard-block pin ("instance/pin") that a net reaches through buffers, forwards to its
+# load or back to its driver, or an empty string
+proc block_pin_behind {net direction} {
   set nets [list $net]
   set seen {}
   while {$nets ne {}} {
@@ -185,14 +185,14 @@ proc reaches_block {net direction} {
         continue
       }
       if {[[$inst getMaster] isBlock]} {
-        return 1
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
       }
       if {[is_buffer [$inst getMaster]]} {
         lappend nets [[$inst findITerm [expr {$direction eq "forward" ? "Y" : "A"}]] getNet]
       }
     }
   }
-  return 0
+  return ""
 }
 
 # Whether a flop samples another clock domain or an asynchronous port within a few gates,
@@ -276,6 +276,9 @@ proc check_chain {index root max_length asynchronous_ports} {
   set roots [lsort -unique [lmap flop $flops {clock_root [$flop findITerm CLK]}]]
   check [expr {$problem eq ""}] "chain $index runs from scan_in to scan_out[expr {$problem eq "" ? "" : ": $problem"}]"
   check [expr {[llength $flops] > 0 && [llength $flops] <= $max_length}] "chain $index has [llength $flops] flops (at most $max_length)"
+  if {$root eq ""} {
+    set root [lindex $roots 0]
+  }
   check [expr {$roots eq [list $root]}] "chain $index is clocked by $root alone (found: $roots)"
 
   # Every synchronizer is a cce_sync, whose first stage is its register meta. A chain may
@@ -420,19 +423,45 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
 
+# Indices of the scan_in ports, ascending
+proc scan_indices {} {
+  global block
+  set indices {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      lappend indices $index
+    }
+  }
+  return [lsort -integer $indices]
+}
+
 if {$level eq "cce_slice"} {
   puts "utilization"
   check [expr {abs($utilization - 62.0) <= 3.0}] [format "utilization %.1f%% (target 62 +- 3)" $utilization]
 
   # Check the SRAM band
+  # The banks are the u_bank_N that own SRAMs, and each owns an equal column.
   puts "SRAMs"
   set srams [instances_matching $sram_name]
-  check [expr {[llength $srams] == 8}] "[llength $srams] SRAMs (target 8)"
-  set column_width [expr {$die_width / 4}]
+  set banks {}
+  foreach sram $srams {
+    if {[regexp {u_bank_([0-9]+)\.} [$sram getName] -> bank]} {
+      lappend banks $bank
+    }
+  }
+  set banks [lsort -unique -integer $banks]
+  set numbers {}
+  for {set bank 0} {$bank < [llength $banks]} {incr bank} {
+    lappend numbers $bank
+  }
+  check [expr {[llength $banks] > 0 && [llength $srams] == 2 * [llength $banks] && $banks eq $numbers}] \
+    "[llength $srams] SRAMs in banks $banks (target two in each of banks 0 to N-1)"
+  set column_width [expr {$die_width / max(1, [llength $banks])}]
   set band_bottom $die_height
+  set pairs [dict create]
   foreach sram $srams {
     set name [$sram getName]
-    if {![regexp {u_bank_([0-9]+)} $name -> bank] || ![regexp {u_sram_([ab])} $name -> side]} {
+    if {![regexp {u_bank_([0-9]+)\.} $name -> bank] || ![regexp {u_sram_([ab])\.} $name -> side]} {
       check 0 "$name belongs to a bank"
       continue
     }
@@ -450,6 +479,8 @@ if {$level eq "cce_slice"} {
     if {[dict exists $sides a] && [dict exists $sides b]} {
       set gap [expr {[lindex [dict get $sides b] 0] - [lindex [dict get $sides a] 1]}]
       check [expr {$gap > 2.0}] [format "bank %d: SRAM pins face each other across %.3f um" $bank $gap]
+    } else {
+      check 0 "bank $bank has both SRAMs"
     }
   }
   check_keepouts $srams 1.0
@@ -464,9 +495,13 @@ if {$level eq "cce_slice"} {
   check [expr {$south eq {}}] "configuration, debug, clock, reset and scan on the south edge[first_of $south]"
 
   # Check the scan chains
+  # Every scan port pair of the slice is a chain of clk flops.
   puts "scan"
   set chains {}
-  for {set index 0} {$index < 10} {incr index} {
+  set indices [scan_indices]
+  check [expr {[llength $indices] > 0 && [lindex $indices end] == [llength $indices] - 1}] \
+    "scan ports 0 to [expr {[llength $indices] - 1}]"
+  foreach index $indices {
     lappend chains {*}[check_chain $index clk 1000 {}]
   }
   set flops [instances_matching SDFH*]
@@ -477,6 +512,7 @@ if {$level eq "cce_slice"} {
   puts "slices"
   set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [instances_matching cce_slice]]
   check [expr {[llength $slices] == 8}] "[llength $slices] slices (target 8)"
+  set boxes [dict create]
   foreach slice $slices {
     regexp {u_slice_([0-9]+)} [$slice getName] -> index
     dict set boxes $index [bbox_um $slice]
@@ -496,7 +532,7 @@ if {$level eq "cce_slice"} {
       }
     }
     set spine [expr {[lindex [dict get $boxes 0] 1] - [lindex [dict get $boxes 4] 3]}]
-    check [expr {abs($spine - 60.0) <= 2.0}] [format "spine between the rows is %.3f um (target 60)" $spine]
+    check [expr {abs($spine - 84.0) <= 2.0}] [format "spine between the rows is %.3f um (target 84)" $spine]
     set west_column [expr {[lindex [dict get $boxes 0] 0] - [um [$die xMin]]}]
     set east_column [expr {[um [$die xMax]] - [lindex [dict get $boxes 3] 2]}]
     set north_strip [expr {[um [$die yMax]] - [lindex [dict get $boxes 0] 3]}]
@@ -523,22 +559,41 @@ if {$level eq "cce_slice"} {
   check [expr {$clocks eq {}}] "clk and rst_n at the centre of the south edge[first_of $clocks]"
 
   # Check the scan chains
+  # With N chains a slice, chain Ns+k is chain k of slice s and goes straight into it. The
+  # top's own chains follow, clk chains first and the pclk chains last.
   puts "scan"
+  set indices [scan_indices]
+  set slice_master [[lindex $slices 0] getMaster]
+  set per_slice [llength [lsearch -all [lmap mterm [$slice_master getMTerms] {$mterm getName}] {scan_in\[*}]]
+  set slice_chains [expr {[llength $slices] * $per_slice}]
+  check [expr {[lindex $indices end] == [llength $indices] - 1 && [llength $indices] > $slice_chains}] \
+    "scan ports 0 to [expr {[llength $indices] - 1}], of which the slices' [llength $slices] x $per_slice come first"
+  set miswired {}
+  foreach slice $slices {
+    regexp {u_slice_([0-9]+)} [$slice getName] -> slice_index
+    for {set k 0} {$k < $per_slice} {incr k} {
+      set index [expr {$slice_index * $per_slice + $k}]
+      foreach {port pin} [list scan_in\[$index\] scan_in\[$k\] scan_out\[$index\] scan_out\[$k\]] {
+        set net [[$block findBTerm $port] getNet]
+        set direction [expr {[string match scan_in* $port] ? "forward" : "back"}]
+        if {[block_pin_behind $net $direction] ne "[$slice getName]/$pin"} {
+          lappend miswired $port
+        }
+      }
+    }
+  }
+  check [expr {$miswired eq {}}] "scan port ${per_slice}s+k reaches chain k of slice s[first_of $miswired]"
   set chains {}
-  for {set index 80} {$index < 95} {incr index} {
-    lappend chains {*}[check_chain $index clk 1000 {rst_n presetn}]
+  set roots {}
+  foreach index [lrange $indices $slice_chains end] {
+    set chain [check_chain $index "" 1000 {rst_n presetn}]
+    lappend chains {*}$chain
+    lappend roots [lsort -unique [lmap flop $chain {clock_root [$flop findITerm CLK]}]]
   }
-  lappend chains {*}[check_chain 95 pclk 1000 {rst_n presetn}]
-  set unwired {}
-  for {set index 0} {$index < 80} {incr index} {
-    if {![reaches_block [[$block findBTerm "scan_in\[$index\]"] getNet] forward]} {
-      lappend unwired "scan_in\[$index\]"
-    }
-    if {![reaches_block [[$block findBTerm "scan_out\[$index\]"] getNet] back]} {
-      lappend unwired "scan_out\[$index\]"
-    }
-  }
-  check [expr {$unwired eq {}}] "scan ports 0 to 79 reach the slices' chains[first_of $unwired]"
+  set clk_chains [llength [lsearch -all -exact $roots clk]]
+  set pclk_chains [llength [lsearch -all -exact $roots pclk]]
+  check [expr {$clk_chains + $pclk_chains == [llength $roots] && $roots eq [concat [lrepeat $clk_chains clk] [lrepeat $pclk_chains pclk]] && $pclk_chains > 0}] \
+    "the top's chains hold clk flops first ($clk_chains chains) and pclk flops last ($pclk_chains)"
   set flops [instances_matching SDFH*]
 }
 
@@ -575,6 +630,20 @@ foreach flop $flops {
   }
 }
 check [expr {$unbuffered == 0}] "every scan enable comes from scan_en through buffers ([dict size $enables] nets, $unbuffered flops otherwise)"
+
+# Check that shift opens every clock gate
+set gates [instances_matching ICG*]
+set closed {}
+foreach gate $gates {
+  set net [[$gate findITerm SE] getNet]
+  if {![dict exists $enables $net]} {
+    dict set enables $net [driving_port $net]
+  }
+  if {[dict get $enables $net] ne "scan_en"} {
+    lappend closed [$gate getName]
+  }
+}
+check [expr {$closed eq {}}] "every one of [llength $gates] clock gates has its test enable on scan_en[first_of $closed]"
 
 if {$failures > 0} {
   puts "check: $level FAILED, $failures misses"

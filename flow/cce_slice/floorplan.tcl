@@ -10,26 +10,42 @@ read_kit $slow_corner
 read_level_netlist
 
 # Set the outline
-# Trial synthesis gives about 4,900 um2 of cells after the scan swap and repairs, and with
-# the SRAMs' 2,247 um2 that is 62% of 115 x 101.5 um. The height is a multiple of 2.16 um
-# (eight rows), so that SRAMs flush with the north edge have their M4 pins on track.
-set core_width 115.02
-set core_height 101.52
+# The six-bank netlist has 6,233 um2 of cells, 7,033 um2 once its flops are scan flops, and
+# placement adds about 3.5% in buffers and sizing, so about 7,280 um2 are placed. With
+# 86 um2 of taps and the twelve SRAMs (3,371 um2) that is 10,737 um2, and 62% of it asks
+# for 17,320 um2 of core. The top is 2:1 when a slice is 26.5 um wider than tall (see the
+# top floorplan), which gives 145.8 x 118.8 um. The height is a multiple of 2.16 um (eight
+# rows), so that SRAMs flush with the north edge have their M4 pins on track.
+set core_width 145.746
+set core_height 118.80
 initialize_floorplan -site $site \
   -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the SRAM band
-# Each bank owns a quarter of the width. Its SRAM a is mirrored against the west side of
-# the column and SRAM b stands against the east side, so their pin edges face each other
-# and neighbouring banks meet back to back.
+# Each bank owns an equal column. Its SRAM a is mirrored against the west side of the
+# column and SRAM b stands against the east side, so their pin edges face each other and
+# neighbouring banks meet back to back.
+set srams [instances_of $sram_name]
+set banks {}
+foreach sram $srams {
+  if {![regexp {u_bank_([0-9]+)\.} [$sram getName] -> bank]} {
+    error "SRAM [$sram getName] belongs to no bank"
+  }
+  lappend banks $bank
+}
+set bank_count [llength [lsort -unique $banks]]
+if {[llength $srams] != 2 * $bank_count} {
+  error "[llength $srams] SRAMs for $bank_count banks"
+}
 set site_width 0.054
-set column_width [expr {$core_width / 4}]
-foreach sram [instances_of $sram_name] {
+set column_width [expr {$core_width / $bank_count}]
+foreach sram $srams {
   set name [$sram getName]
-  if {![regexp {u_bank_([0-9]+)} $name -> bank] || ![regexp {u_sram_([ab])} $name -> side]} {
-    error "SRAM $name belongs to no bank"
+  regexp {u_bank_([0-9]+)\.} $name -> bank
+  if {![regexp {u_sram_([ab])\.} $name -> side]} {
+    error "SRAM $name is neither u_sram_a nor u_sram_b"
   }
   set width [microns [[$sram getMaster] getWidth]]
   set height [microns [[$sram getMaster] getHeight]]
@@ -46,6 +62,8 @@ foreach sram [instances_of $sram_name] {
   $sram setPlacementStatus FIRM
 }
 set band_bottom [expr {$core_height - $height}]
+puts [format "floorplan: %d banks in columns of %.3f um, %.3f um between the pin edges of a pair" \
+  $bank_count $column_width [expr {$column_width - 2 * $width}]]
 
 # Insert taps
 set macro_halo 1.0
@@ -59,17 +77,21 @@ source flow/cce_slice/pdn.tcl
 
 # Place the pins
 # Lanes and credits face the top's spine registers at the south end of the west edge. The
-# rate stream leaves east just below the SRAMs, and everything else enters from the south.
+# rate stream leaves east just below the SRAMs. The scan ports stand at the east end of the
+# south edge, because the top takes them down the channel east of the slice. Everything
+# else enters from the south.
 set_io_pin_constraint -pin_names [port_names {mark_valid* mark_data* mark_credit*}] -region left:1-45
 set_io_pin_constraint -pin_names [port_names {rate_valid rate_ready rate_data*}] \
   -region right:[expr {$band_bottom - 14}]-[expr {$band_bottom - 1}]
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$core_width / 2 - 1}]-[expr {$core_width / 2 + 1}]
-set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] -region bottom:* -group -order
+set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] \
+  -region bottom:[expr {$core_width - 20}]-[expr {$core_width - 2}]
 set_io_pin_constraint -pin_names [port_names {cfg_* dbg_* slice_id* rst_n scan_en}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
-# Swap in scan flops
+# Swap in scan flops and put the clock gates' test enables on scan_en
 swap_scan_flops
+connect_clock_gate_enables
 
 # Save the floorplan
 save_stage floorplan

@@ -1,8 +1,8 @@
 # Slice power grid
 
 # Draw the core grid
-# M5 straps of 0.216 um every 2.7 um keep the static drop in the bank logic near 0.5%. The
-# stock 0.12 um every 5.4 um left 1.6% on the rails between the straps.
+# M5 straps of 0.216 um every 2.7 um keep the static drop of the six-bank slice near 0.65%.
+# At four banks the stock 0.12 um every 5.4 um left 1.6% on the rails between the straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_rails core
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3

@@ -9,8 +9,13 @@ set ir_sources pins
 set ir_block_powers {}
 
 # Scan chains
-# Ten chains on clk. The slice has no synchronizer, so any flop may end a chain.
-set scan_domains {{clk 0 10}}
-set scan_excluded_ends {}
+# Every open chain of the netlist holds clk flops. The slice has no synchronizer, and the
+# pattern only guards a later one.
+set scan_domains {clk}
+set scan_excluded_ends {*.meta}
+
+# The scan pins stay where the floorplan put them, next to the channel that the top takes
+# down to its south edge.
+set scan_pin_layer {}
 
 source flow/lib/place.tcl

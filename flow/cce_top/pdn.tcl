@@ -33,8 +33,9 @@ add_pdn_connect -grid slice -layers {M7 M8}
 pdngen
 
 # Write the bumps
-# Each rail has a bump every 50 um both ways, the two rails offset by half a pitch. A bump
-# is a 16 um pad, fed at the points where its own rail's M9 straps run under it.
+# Each rail has a bump every 50 um both ways. The rails share the rows and are offset by
+# half a pitch along them, so that both get 14 x 7 bumps on this die. A bump is a 16 um
+# pad, fed at the points where its own rail's M9 straps run under it.
 set bump_pitch 50.0
 set bump_size 16.0
 set point_step 4.0
@@ -46,7 +47,7 @@ file mkdir $report_dir
 set bump_file [open $report_dir/bumps.txt w]
 set source_file [open $report_dir/power_sources.toml w]
 puts $source_file "\[power\]"
-foreach {net start} {VDD 25.0 VSS 50.0} {
+foreach {net start_x start_y} {VDD 25.0 25.0 VSS 50.0 25.0} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -57,8 +58,8 @@ foreach {net start} {VDD 25.0 VSS 50.0} {
   }
   set straps [lsort -real -unique $straps]
   set points {}
-  for {set x $start} {$x + $bump_size / 2 <= $die_right} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $start} {$y + $bump_size / 2 <= $die_top} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $start_x} {$x + $bump_size / 2 <= $die_right} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start_y} {$y + $bump_size / 2 <= $die_top} {set y [expr {$y + $bump_pitch}]} {
       puts $bump_file "$net $x $y $bump_size"
       foreach strap $straps {
         if {abs($strap - $x) > $bump_size / 2} {

@@ -11,9 +11,14 @@ set ir_sources [list bumps $report_dir/bumps.txt]
 set ir_block_powers [dict create cce_slice [block_power build/cce_slice/reports/place_ir.rpt]]
 
 # Scan chains
-# Fifteen chains on clk and one on pclk. A synchronizer's first stage (the register meta
-# of cce_sync) must not end a chain, or its output would leave through scan_out.
-set scan_domains {{clk 80 15} {pclk 95 1}}
+# The open chains of the netlist hold the clk flops first and the pclk flops last. A
+# synchronizer's first stage (the register meta of cce_sync) must not end a chain, or its
+# output would leave through scan_out.
+set scan_domains {clk pclk}
 set scan_excluded_ends {*.meta}
+
+# The pins of the top's own chains move on M5 to the south edge below their flops, which
+# spread from the west column to the east column.
+set scan_pin_layer M5
 
 source flow/lib/place.tcl

@@ -34,7 +34,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 }
 
 # Stitch the scan chains
-stitch_scan_chains $scan_domains 1000 $scan_excluded_ends $report_dir/scan_chains.rpt
+stitch_scan_chains $scan_domains 1000 $scan_excluded_ends $report_dir/scan_chains.rpt $scan_pin_layer
 buffer_fanout_tree scan_en BUFx4_ASAP7_75t_L 24 scan_enable_buffer
 
 # Buffer the ports
@@ -45,6 +45,22 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Place again for timing
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# Release the fences
+# The fenced registers stand inside their fences now. Buffers that repair adds on a fenced
+# register's long wire would join its fence and be legalized back into it, so the fences go.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  puts "place: released fence [$region getName]"
+  odb::dbRegion_destroy $region
+}
+
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
 
@@ -54,6 +70,18 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Repair setup again from the legal placement
+# The first pass starts from misses of several hundred ps on unbuffered long wires and
+# leaves the deep logic of the top's ingress short, and the wire length step moves cells
+# without regard to timing. Two more passes from the legal placement take up the rest.
+estimate_parasitics -placement
+for {set round 1} {$round <= 2 && [worst_slack -max] < 0} {incr round} {
+  puts "place: setup repair round [expr {$round + 1}] from a worst slack of [format %.1f [worst_slack -max]] ps"
+  repair_timing -setup
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
 
 # Write the reports
