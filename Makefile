@@ -25,11 +25,11 @@ SLICE_CORNERS := SS TT FF
 
 .PHONY: all ci kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
-.PHONY: views-slice $(SLICE_CORNERS:%=views-slice-%)
+.PHONY: views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
 
 all: eq clock views pictures checks
 
-ci: synth eq early
+ci: function-top function-slice place eq early checks pictures
 
 synth: $(LEVELS:%=synth-%)
 eq: $(LEVELS:%=eq-%)
@@ -65,7 +65,7 @@ $(LEVELS:%=eq-%): eq-%: synth-%
 # Place and route
 # The top reads the slice through its abstract and timing views.
 PNR_INPUTS = constraints/$(design).*.sdc constraints/$(design).sdc $(wildcard flow/lib/*.tcl) $(wildcard flow/$(design)/*.tcl) $(KIT)
-BLOCK_VIEWS_top := build/cce_slice/views
+BLOCK_VIEWS_top := build/cce_slice/views build/cce_slice/reports/place_ir.rpt
 
 floorplan-slice: synth-slice
 floorplan-top: synth-top views-slice
@@ -124,13 +124,19 @@ $(LEVELS:%=check-%): check-%: place-%
 	  --log build/$(design)/logs/check.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) scripts/check_floorplan.tcl
 
-# Early sign-off of the constraints on the synthesized netlist
-$(LEVELS:%=early-%): early-%: synth-%
+# Function checks of the sign-off command on the RTL and testbench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+$(LEVELS:%=function-%): function-%:
+	$(SIGNOFF) run signoff/$(design).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(design).function
+
+# Early sign-off of the constraints and taps on the placed database
+early-top: views-slice
+$(LEVELS:%=early-%): early-%: place-%
 	@$(STAGE) early-$* \
-	  --in build/$(design)/synth/$(design).v constraints/$(design).*.sdc constraints/$(design).sdc \
-	    $(wildcard signoff/$(design)*.toml) $(wildcard designs/$(design).json) \
+	  --in build/$(design)/place.def constraints/$(design).*.sdc constraints/$(design).sdc \
+	    $(wildcard signoff/$(design)*.toml) design.json designs/cce_slice.json \
 	  --log build/$(design)/logs/early.log \
-	  -- $(SIGNOFF) run signoff/$(design).toml --early build/$(design)/synth/$(design).v
+	  -- $(SIGNOFF) run signoff/$(design).toml --early build/$(design)/place.def --out build/signoff/$(design).early
 
 clean:
 	rm -rf build/kit build/stamps $(LEVELS:%=build/cce_%)

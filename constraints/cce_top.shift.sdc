@@ -20,3 +20,7 @@ output_budget pclk 0.50 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 # Every other port at half the core period
 input_budget clk 0.50 [get_ports {mark_valid* mark_data* rate_ready* scan_en scan_in*}]
 output_budget clk 0.50 [get_ports {mark_ready* rate_valid* rate_data* scan_out*}]
+
+# Chain 114 shifts the pclk flops, so its ports are budgeted on pclk.
+input_budget pclk 0.50 [get_ports {scan_in[114]}]
+output_budget pclk 0.50 [get_ports {scan_out[114]}]
