@@ -100,8 +100,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cce_top.func.sdc",
-      "constraints/cce_top.shift.sdc"
+      "constraints/cce_top.func.sdc"
     ]
   },
   "goal": {

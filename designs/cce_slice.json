@@ -85,8 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cce_slice.func.sdc",
-      "constraints/cce_slice.shift.sdc"
+      "constraints/cce_slice.func.sdc"
     ]
   },
   "goal": {

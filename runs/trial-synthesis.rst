@@ -53,4 +53,34 @@ The plan expects about 37,000 cells a slice. A slice is four banks and about 2,3
      - about 39,000
      - about +2,000
 
-``BANKS_PER_SLICE`` is therefore set to 6, the nearest to the plan's slice size within the accepted range of 2 to 6. The engine then holds 48 banks, 6,144 flow groups and 96 SRAMs, the crossbar carries 96 lanes, and the hash widens to a 24-bit CRC so that the bank number can be taken as (8 hash bits x 6) >> 8. The synthesized counts at 6 banks replace these estimates in the runs table once that RTL is complete.
+``BANKS_PER_SLICE`` was therefore set to 6, the nearest to the plan's slice size within the accepted range of 2 to 6. The engine then holds 48 banks, 6,144 flow groups and 96 SRAMs, the crossbar carries 96 lanes, and the hash widens to a 24-bit CRC so that the bank number can be taken as (8 hash bits x 6) >> 8. Synthesis of the six-bank RTL (run synth-6bank, commit 9220be0, same settings) confirmed the choice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - SRAMs or slices
+     - SLVT share
+     - Estimated slack at 769 ps
+     - Equivalence
+   * - ``cce_slice``
+     - 37,821
+     - 10,968
+     - 246
+     - 12 SRAMs
+     - 2.0%
+     - met, 1 ps to spare
+     - proved
+   * - ``cce_top``
+     - 76,349
+     - 13,239
+     - 475
+     - 8 slices
+     - 0.9%
+     - met, 0 ps to spare
+     - proved
+
+The slice is 2% above the plan's 37,000. The top's own cells are 9% above its planned 70,000 and well inside the 1.5 times that a synthesized netlist may hold, because the crossbar, the allocator, the windows and the lane and spine registers all grew with the 96 lanes. The estimated slack is gatesyn's estimate of the layout at a synthesis derate of 1.10, so near-zero figures mean that synthesis traded the rest for area, not that the paths are marginal. The plain timing report of the same netlists, with ideal clocks and no layout buffering, shows -75.6 ps (slice, a lane input into the FIFO through an unbuffered net of 31 loads) and -174.1 ps (top).

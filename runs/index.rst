@@ -1,0 +1,92 @@
+Runs
+====
+
+Each run that decided something has a record on this page's list. Figures are at SS, 0.63 V, 100 C with 5% OCV, ideal clocks before the clock tree. Timing that rests on the SRAM's typical-only view is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um x um)
+   * - synth-4bank
+     - fe43573
+     - slice / top
+     - synthesis
+     - +3 / +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,720 / 52,967
+     - n/a
+   * - place-4bank
+     - 89a8132
+     - slice
+     - placement
+     - 0
+     - 0
+     - +10.4
+     - not routed
+     - not routed
+     - 27,941
+     - 115.02 x 101.52
+   * - place-4bank
+     - 89a8132
+     - top
+     - placement
+     - -34.85
+     - -251.75
+     - +9.9
+     - not routed
+     - not routed
+     - 78,876
+     - 586.06 x 295.11
+   * - synth-6bank
+     - 9220be0
+     - slice / top
+     - synthesis
+     - +1 / 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,821 / 76,349
+     - n/a
+   * - place-6bank
+     - 6a36af7
+     - slice
+     - placement
+     - 0
+     - 0
+     - +8.3
+     - not routed
+     - not routed
+     - 41,154
+     - 145.75 x 118.80
+   * - place-6bank
+     - 6a36af7
+     - top
+     - placement
+     - -3.4
+     - -12.5
+     - +7.7
+     - not routed
+     - not routed
+     - 95,604
+     - 708.91 x 353.70
+
+Records
+-------
+
+- Trial synthesis and the bank count
+- First placement at four banks
+- Placement at six banks
