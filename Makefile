@@ -8,6 +8,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 STAGE := bash flow/lib/stage.sh --key "$(TOOL_VERSIONS) threads $(THREADS)"
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 
 LEVELS := slice top
@@ -25,9 +26,9 @@ SLICE_CORNERS := SS TT FF
 
 .PHONY: all ci kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
-.PHONY: views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
+.PHONY: route-slice finish-slice gds-slice views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
 
-all: eq clock views pictures checks
+all: eq clock views gds-slice pictures checks
 
 ci: function-top function-slice place eq early checks pictures
 
@@ -90,6 +91,29 @@ $(LEVELS:%=clock-%): clock-%: place-%
 	  --log build/$(design)/logs/clock.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/clock.tcl
 
+# Routing, fill and stream of the slice
+route-slice: route-%: clock-%
+	@$(STAGE) route-$* \
+	  --in build/$(design)/cts.odb $(PNR_INPUTS) \
+	  --out build/$(design)/route.odb build/$(design)/route.def \
+	  --log build/$(design)/logs/route.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/route.tcl
+
+finish-slice: finish-%: route-%
+	@$(STAGE) finish-$* \
+	  --in build/$(design)/route.odb $(PNR_INPUTS) \
+	  --out $(addprefix build/$(design)/final.,odb def v spef) \
+	  --log build/$(design)/logs/finish.log \
+	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/finish.tcl
+
+gds-slice: gds-%: finish-%
+	@$(STAGE) gds-$* \
+	  --in build/$(design)/final.def flow/lib/gds.py \
+	  --out build/$(design)/final.gds \
+	  --log build/$(design)/logs/gds.log \
+	  -- $(KLAYOUT) -zz -r flow/lib/gds.py -rd def=build/$(design)/final.def -rd out=build/$(design)/final.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty=fakeregfile_128x64
+
 # An ECO runs on request, for example make eco-slice ECO=edits.tcl ECO_FROM=cts
 ECO_FROM ?= cts
 $(LEVELS:%=eco-%): eco-%: clock-%
@@ -102,9 +126,9 @@ $(LEVELS:%=eco-%): eco-%: clock-%
 
 # Slice abstract and timing views, one session a corner
 views-slice: $(SLICE_CORNERS:%=views-slice-%)
-$(SLICE_CORNERS:%=views-slice-%): views-slice-%: place-slice
+$(SLICE_CORNERS:%=views-slice-%): views-slice-%: finish-slice
 	@$(STAGE) views-slice-$* \
-	  --in build/cce_slice/place.odb constraints/cce_slice.func.sdc constraints/cce_slice.sdc \
+	  --in build/cce_slice/final.odb build/cce_slice/final.spef constraints/cce_slice.func.sdc constraints/cce_slice.sdc \
 	    $(wildcard flow/lib/*.tcl) $(wildcard flow/cce_slice/*.tcl) $(KIT) \
 	  --out build/cce_slice/views/cce_slice_$*.lib $(if $(filter SS,$*),build/cce_slice/views/cce_slice.lef) \
 	  --log build/cce_slice/logs/views_$*.log \

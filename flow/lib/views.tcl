@@ -5,25 +5,17 @@ set corner $::env(CORNER)
 source flow/$level/setup.tcl
 source flow/lib/floorplan.tcl
 
-# Read the block at one corner only, because with several corners loaded every view takes
-# the slow clock-to-output. STAGE picks a later database than the placement. Note that
-# before the block's own tree the model's clk pin carries every register (about 2 pF).
-set stage place
-if {[info exists ::env(STAGE)]} {
-  set stage $::env(STAGE)
-}
-read_db $level_dir/$stage.odb
+# Read the finished block at one corner only
+# With several corners loaded, every view would take the slow corner's clock-to-output.
+read_db $level_dir/final.odb
 foreach lib [concat [corner_libs $corner] $sram_lib] {
   read_liberty $lib
 }
+set clock_tree_built 1
 read_sdc $sdc_func
-if {$stage ne "place"} {
-  set clock_tree_built 1
-  read_sdc $sdc_func
-  set_propagated_clock [all_clocks]
-}
+set_propagated_clock [all_clocks]
 source $rc_script
-estimate_parasitics -placement
+read_spef $level_dir/final.spef
 file mkdir $view_dir
 
 # Write the abstract
@@ -34,5 +26,6 @@ if {$corner eq $slow_corner} {
 
 # Write the timing model
 # The block's constraints name no driving cell, so the model's arcs start at the ports.
+report_clock_latency
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "views: wrote $view_dir/${design}_$corner.lib"

@@ -1,0 +1,55 @@
+# Finishing stage
+
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+source flow/lib/layout.tcl
+
+# Read the routes
+read_db $level_dir/route.odb
+read_repair_corners
+set clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $rc_script
+file mkdir $report_dir
+
+# Fill every row
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $level_dir/final.odb
+write_def $level_dir/final.def
+set physical_cells [concat $fill_cells $tap_cell]
+write_verilog -remove_cells $physical_cells $level_dir/final.v
+puts "finish: wrote $level_dir/final.odb, .def and .v"
+
+# Check the wires again with the fill in place
+detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+set violations [count_route_violations $report_dir/final_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/final_antenna.rpt]
+puts "finish: $violations routing violations, $antennas antenna violations"
+
+# Extract the wires
+# The kit's rules carry one wire corner, so a single SPEF serves every cell corner.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $level_dir/final.spef
+read_spef $level_dir/final.spef
+
+# Write the reports
+set report $report_dir/final_clock.rpt
+file delete $report
+foreach corner $repair_corners {
+  tee -append -file $report [list report_clock_latency -corner $corner]
+  tee -append -file $report [list report_clock_skew -corner $corner]
+  tee -append -file $report [list report_clock_skew -hold -corner $corner]
+}
+write_corner_timing_report $report_dir/final_timing.rpt propagated "extracted parasitics"
+write_area_report $report_dir/final_area.rpt
+report_worst_slack -max
+report_worst_slack -min
+if {$violations > 0 || $antennas > 0} {
+  error "finish: $violations routing and $antennas antenna violations, see $report_dir/final_drc.rpt"
+}

@@ -1,0 +1,54 @@
+# Layout helpers
+
+# Setup is repaired at the slow corner and hold at the fast one, both loaded in one session.
+# A level that sets no repair_corners keeps to the slow corner alone.
+if {![info exists repair_corners]} {
+  set repair_corners [list $slow_corner]
+}
+
+# Read the libraries of every repair corner
+# A hardened block's views follow the name DESIGN_CORNER.lib, so the slow corner's file
+# names the others.
+proc read_repair_corners {} {
+  global repair_corners slow_corner sram_lib block_libs
+  define_corners {*}$repair_corners
+  foreach corner $repair_corners {
+    set libs [concat [corner_libs $corner] $sram_lib]
+    foreach lib $block_libs {
+      lappend libs [regsub "_${slow_corner}\\.lib\$" $lib "_${corner}.lib"]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Setup at the slow corner and hold at the fast one, or both at a single corner
+proc write_corner_timing_report {file clocks parasitics} {
+  global repair_corners
+  set slow [lindex $repair_corners 0]
+  set fast [lindex $repair_corners end]
+  set channel [open $file w]
+  puts $channel "setup at $slow, hold at $fast, $clocks clocks, $parasitics"
+  close $channel
+  tee -append -file $file report_tns
+  tee -append -file $file report_wns
+  tee -append -file $file [list report_worst_slack -max]
+  tee -append -file $file [list report_worst_slack -min]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -corner $slow -group_path_count 5 -format end >> $file
+  report_checks -path_delay max -corner $slow -fields {slew cap input_pins fanout} -digits 1 >> $file
+  report_checks -path_delay min -corner $fast -group_path_count 5 -format end >> $file
+  report_checks -path_delay min -corner $fast -fields {slew cap input_pins fanout} -digits 1 >> $file
+}
+
+# Count the markers in a report of the router's checker, which writes an empty file when clean
+proc count_route_violations {file} {
+  if {![file exists $file]} {
+    error "no checker report $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}

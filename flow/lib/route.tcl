@@ -1,0 +1,82 @@
+# Routing stage
+
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+source flow/lib/layout.tcl
+
+# Read the clock tree
+read_db $level_dir/cts.odb
+read_repair_corners
+set clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+source $rc_script
+file mkdir $report_dir
+
+# Set the routing layers
+# M1 holds the cells' own pins, so signals start on M2.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+
+# Keep vias off the SRAM pin edges
+# Where an M5 track runs through an SRAM's pin column, the router drops a via onto the pin,
+# and its M4 landing reaches the macro's supply bars 48 nm inside the edge. A thin M5
+# blockage along each pin edge keeps these vias outside the macro. It is removed after
+# detailed routing.
+set block [ord::get_db_block]
+set keepout_layer [[ord::get_db_tech] findLayer M5]
+set keepout [expr {round($sram_pin_keepout * [$block getDbUnitsPerMicron])}]
+set keepouts {}
+foreach sram [instances_of $sram_name] {
+  set macro [$sram getBBox]
+  set pin [[$sram findITerm $sram_edge_pin] getBBox]
+  if {[$pin xMin] == [$macro xMin]} {
+    set west [$macro xMin]
+    set east [expr {[$macro xMin] + $keepout}]
+  } else {
+    set west [expr {[$macro xMax] - $keepout}]
+    set east [$macro xMax]
+  }
+  lappend keepouts [odb::dbObstruction_create $block $keepout_layer $west [$macro yMin] $east [$macro yMax]]
+}
+
+# Route globally
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Repair antennas on the global routes
+repair_antennas -ratio_margin 10
+check_antennas -report_file $report_dir/antenna_global.rpt
+
+# Report the global routes
+estimate_parasitics -global_routing
+write_corner_timing_report $report_dir/global_route_timing.rpt propagated "global route parasitics"
+
+# Route in detail
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -verbose 1
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Check the routes without the blockages
+detailed_route -check_only -output_drc $report_dir/route_check.rpt
+set violations [count_route_violations $report_dir/route_check.rpt]
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+puts "route: $violations routing violations, $antennas antenna violations"
+
+# Save the routes
+save_stage route
+write_area_report $report_dir/route_area.rpt
+if {$violations > 0 || $antennas > 0} {
+  error "route: $violations routing and $antennas antenna violations left"
+}
