@@ -24,13 +24,13 @@ KIT = build/stamps/kit
 
 SLICE_CORNERS := SS TT FF
 
-.PHONY: all ci kit synth eq floorplan place clock views pictures checks early clean
+.PHONY: all ci gate kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
 .PHONY: route-slice finish-slice gds-slice views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
 
 all: eq clock views gds-slice pictures checks
 
-ci: function-top function-slice place eq early checks pictures
+ci: function-top function-slice place eq early checks pictures gate
 
 synth: $(LEVELS:%=synth-%)
 eq: $(LEVELS:%=eq-%)
@@ -148,10 +148,16 @@ $(LEVELS:%=check-%): check-%: place-%
 	  --log build/$(design)/logs/check.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) scripts/check_floorplan.tcl
 
+# Flow gate: negative slack or router violations that signoff/pending does not list
+gate: place
+	python3 scripts/flow_gate.py
+
 # Function checks of the sign-off command on the RTL and testbench
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The top's design holds the slice's RTL too, so its mutants are drawn over every module.
+FUNCTION_CHECKS_top ?= lock,design,bench,mutants,goals
+FUNCTION_CHECKS_slice ?= lock,design,bench
 $(LEVELS:%=function-%): function-%:
-	$(SIGNOFF) run signoff/$(design).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(design).function
+	$(SIGNOFF) run signoff/$(design).toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$(design).function
 
 # Early sign-off of the constraints and taps on the placed database
 early-top: views-slice
