@@ -284,7 +284,7 @@ Both reloads in one visit use the same PRBS value. A reload is 15 bits wide, so 
 Scan
 ~~~~
 
-Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue, and a due step also takes the issue slot from marks when two or more steps are due, so the scan keeps its average rate under any load. At most three steps are held due. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 9'h000} at every core reset, so every bank of the engine has its own sequence.
+Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue, and a due step also takes the issue slot from marks when two or more steps are due, so the scan keeps its average rate under any load. At most three steps are held due, and a step that falls due while three are held is dropped. The n-th visit of a bank after a core reset (counting from 0) uses the PRBS state after 8(n + 1) steps, so dropped steps do not advance the PRBS. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 9'h000} at every core reset, so every bank of the engine has its own sequence.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -334,6 +334,8 @@ A mark that meets no queue, accepted on the edge at the end of cycle 0, and that
 
 Resets
 ------
+
+A core reset takes effect in the core 6 ``clk`` cycles after ``rst_n`` falls (two synchronizer flops and the registers that bring the reset to the slices and the top's own logic at the same edge), and ``mark_ready`` and ``rate_valid`` are 0 from then on. After ``rst_n`` rises, ``mark_ready`` stays 0 for at least the 128 cycles of SRAM initialization. An APB reset takes effect 3 ``pclk`` cycles after ``presetn`` falls. The ``STATUS`` bits pass two-flop synchronizers, and the first access after an APB reset waits until they have settled.
 
 .. list-table::
    :header-rows: 1
