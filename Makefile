@@ -5,6 +5,9 @@ export THREADS
 
 include tools/tools.mk
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SHELL := /bin/bash
 STAGE := bash flow/lib/stage.sh --key "$(TOOL_VERSIONS) threads $(THREADS)"
 OPENROAD ?= openroad

@@ -83,6 +83,17 @@ Each run that decided something has a record on this page's list. Figures are at
      - not routed
      - 95,604
      - 708.91 x 353.70
+   * - route-slice
+     - 507728c
+     - slice
+     - routed, filled, GDS and views
+     - +16.2 (sign-off)
+     - 0
+     - +7.0 (sign-off, FF)
+     - none
+     - 0
+     - 51,005
+     - 145.75 x 118.80
 
 Records
 -------
@@ -90,3 +101,4 @@ Records
 - Trial synthesis and the bank count
 - First placement at four banks
 - Placement at six banks
+- Slice clock tree and routing
