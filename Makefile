@@ -30,10 +30,11 @@ SLICE_CORNERS := SS TT FF
 .PHONY: all ci gate kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
 .PHONY: route-slice finish-slice gds-slice views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
+.PHONY: reset-x reset-x-netlist scan-shift $(LEVELS:%=scan-netlist-%)
 
 all: eq clock views gds-slice pictures checks
 
-ci: function-top function-slice place eq early checks pictures gate
+ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift gate
 
 synth: $(LEVELS:%=synth-%)
 eq: $(LEVELS:%=eq-%)
@@ -150,6 +151,26 @@ $(LEVELS:%=check-%): check-%: place-%
 	  --in build/$(design)/place.odb $(SETUP) $(wildcard scripts/check_floorplan.*) \
 	  --log build/$(design)/logs/check.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# Four-state reset runs, on the RTL and on the synthesized netlists with their inferred clock gates
+reset-x:
+	SIM_RUN="$(SIM_RUN)" bash tests/reset_x/run.sh . build/reset_x
+
+reset-x-netlist: synth-slice synth-top
+	SIM_RUN="$(SIM_RUN)" bash tests/reset_x/run.sh --netlist build/cce_slice/synth/cce_slice.v build/cce_top/synth/cce_top.v \
+	  . build/reset_x_netlist
+
+# Scan shift through every chain of the placed netlists, the top's with the slice's inside
+$(LEVELS:%=scan-netlist-%): scan-netlist-%: place-%
+	@$(STAGE) scan-netlist-$* \
+	  --in build/$(design)/place.odb tests/scan_shift/netlist.tcl \
+	  --out build/$(design)/scan/place.v \
+	  --log build/$(design)/logs/scan_netlist.log \
+	  -- env DB=build/$(design)/place.odb OUT=build/$(design)/scan/place.v $(PNR_RUN) tests/scan_shift/netlist.tcl
+
+scan-shift: $(LEVELS:%=scan-netlist-%)
+	SIM_RUN="$(SIM_RUN)" bash tests/scan_shift/run.sh slice build/cce_slice/scan/place.v "" build/scan_shift/slice
+	SIM_RUN="$(SIM_RUN)" bash tests/scan_shift/run.sh top build/cce_top/scan/place.v build/cce_slice/scan/place.v build/scan_shift/top
 
 # Flow gate: negative slack or router violations that signoff/pending does not list
 gate: place
