@@ -83,6 +83,17 @@ Each run that decided something has a record on this page's list. Figures are at
      - not routed
      - 95,604
      - 708.91 x 353.70
+   * - ci-6bank
+     - ba92eb8
+     - top (4 threads)
+     - placement
+     - 0 (worst endpoint +5.1)
+     - 0
+     - +8.9
+     - not routed
+     - not routed
+     - 95,425
+     - 708.91 x 353.70
    * - route-slice
      - 507728c
      - slice
@@ -102,3 +113,4 @@ Records
 - First placement at four banks
 - Placement at six banks
 - Slice clock tree and routing
+- CI on a clean clone

@@ -43,4 +43,6 @@ The floorplan check passed at both levels (every SRAM pair facing and flush nort
 
 The static drop is an estimate from the placer's default activity and the SRAM Liberty power of about 7 mW a macro, against the 2 mW that the specification counts, at the SS supply of 0.63 V. The top is fed from its bumps at a 50 um pitch. The power analysis warned that 8 supply pins of the slices have metal that no wire of the top joins, so the top's figure takes them as joined. That connection is checked again after routing.
 
+The placement depends on the thread count. CI runs with the default of 4 threads, and its run on a clean clone (run ci-6bank, commit ba92eb8) gave the top WNS 0 with +5.1 ps on its worst endpoint, worst hold +8.9 ps, 95,425 cells, 16.9% SLVT and 60.9% utilization. The same run's drop estimate at the top was 1.61% (VDD) and 1.92% (VSS), which is close to the 2.0% share of the top, so the drop is checked again with the workload's activity at sign-off. The slice's figures did not change with the thread count. The pending row for the top's setup was removed after that run.
+
 Not run: clock tree, routing, detailed timing with parasitics from routing, and every sign-off check beyond the early ones.
