@@ -12,6 +12,8 @@ module cce_tb;
   localparam int LOAD_FULL = 1;
   localparam int LOAD_RANDOM = 2;
   localparam int LOAD_HOT = 3;
+  localparam int LOAD_OWN = 4;
+  localparam int PROBES_PER_BANK = 2;
   localparam logic [16:0] UNMAPPED [10] = '{17'h03000, 17'h03804, 17'h0FFFC, 17'h1B008, 17'h1F828, 17'h1F83C,
                                             17'h1F844, 17'h1F900, 17'h1FFFC, 17'h07FF0};
 
@@ -109,6 +111,20 @@ module cce_tb;
   logic [QUEUE_BITS-1:0] hot_queue = '0;
   bit                    watch_ready_fall = 1'b0;
   bit                    ready_fell [MARK_PORTS];
+
+  // Groups owned by one port each, with bursts on the quiet probe groups
+  logic [GROUP_BITS-1:0] filler_groups [MARK_PORTS][$];
+  logic [GROUP_BITS-1:0] ready_probes [MARK_PORTS][$];
+  logic [GROUP_BITS-1:0] burst_group [MARK_PORTS];
+  int                    burst_left [MARK_PORTS];
+  logic [QUEUE_BITS-1:0] queue_next [MARK_PORTS];
+  bit                    probe [GROUPS];
+  bit                    probe_queued [GROUPS];
+  bit                    probe_armed [GROUPS];
+  logic [QUEUE_BITS-1:0] probe_queue [GROUPS];
+  longint                probe_seen [GROUPS];
+  bit                    probing = 1'b0;
+  int                    probe_checks [MARK_PORTS];
 
   // Rate streams
   logic [RATE_STREAMS-1:0] valid_seen = '0;
@@ -272,6 +288,28 @@ module cce_tb;
       item.record.queue = hot_queue;
       return item;
     end
+    if (load_mode == LOAD_OWN) begin
+      // Skip a probe whose next visit may come before its burst is merged
+      while (ready_probes[port].size() > 0 && cycle - probe_seen[ready_probes[port][0]] > model.round_cycles / 2)
+        probe_queued[ready_probes[port].pop_front()] = 1'b0;
+      if (burst_left[port] == 0 && ready_probes[port].size() > 0) begin
+        burst_group[port] = ready_probes[port].pop_front();
+        burst_left[port] = urand(2, 3);
+        probe_queued[burst_group[port]] = 1'b0;
+        probe_armed[burst_group[port]] = 1'b1;
+        probe_queue[burst_group[port]] = queue_next[port];
+      end
+      if (burst_left[port] > 0) begin
+        item.record.key = key_for_group(burst_group[port]);
+        burst_left[port]--;
+      end else begin
+        item.record.key = key_for_group(filler_groups[port][urand(0, filler_groups[port].size() - 1)]);
+      end
+      item.record.bytes = BYTES_BITS'(urand(1, bytes_max));
+      item.record.queue = queue_next[port];
+      queue_next[port]++;
+      return item;
+    end
     do
       item.record.key = random_key();
     while (reserved[flow_group(item.record.key)]);
@@ -309,7 +347,7 @@ module cce_tb;
         mark_valid[p] = 1'b0;
       end
       if (!mark_valid[p] && offers[p].size() == 0 && core_live) begin
-        if (load_mode == LOAD_FULL || load_mode == LOAD_HOT)
+        if (load_mode == LOAD_FULL || load_mode == LOAD_HOT || load_mode == LOAD_OWN)
           offers[p].push_back(generated(p));
         else if (load_mode == LOAD_RANDOM && urand(1, 100) <= load_percent)
           offers[p].push_back(generated(p));
@@ -337,6 +375,30 @@ module cce_tb;
     if (slice_of(update.group) != stream)
       fail($sformatf("update on stream %0d for group %04h of slice %0d", stream, update.group, slice_of(update.group)));
     check(model.observe(update, shown));
+    if (probing && probe[update.group])
+      watch_probe(update);
+  endfunction
+
+  // A quiet probe group takes one burst; its fast decrease must carry the burst's first queue
+  function void watch_probe(update_t update);
+    logic [GROUP_BITS-1:0] group;
+    int port;
+    group = update.group;
+    port = int'(group) % MARK_PORTS;
+    if (update.kind == KIND_FAST_DECREASE) begin
+      if (!probe_armed[group])
+        fail($sformatf("group %04h: fast decrease with no burst of port %0d open", group, port));
+      else if (update.queue != probe_queue[group])
+        fail($sformatf("group %04h: fast decrease carries queue %02h, port %0d sent %02h first", group, update.queue,
+                       port, probe_queue[group]));
+      else
+        probe_checks[port]++;
+      probe_armed[group] = 1'b0;
+    end else if (update.kind == KIND_INCREASE && !probe_armed[group] && !probe_queued[group]) begin
+      probe_queued[group] = 1'b1;
+      probe_seen[group] = cycle;
+      ready_probes[port].push_back(group);
+    end
   endfunction
 
   function void watch_rates();
@@ -1400,6 +1462,102 @@ module cce_tb;
     wait_events(group, model.groups[group].events + 1, 3 * model.round_cycles);
   endtask
 
+  // Aim one mark at the next scan visit of each group, the offset drifting by a cycle from group to group. Each bank
+  // of a slice takes its own span of indexes, so that the fast decreases never crowd the slice's update stream.
+  task automatic sweep_visits(int passes);
+    logic [GROUP_BITS-1:0] group;
+    int span;
+    int bank;
+    longint aim;
+    longint last;
+    span = GROUPS_PER_BANK / BANKS_PER_SLICE;
+    last = cycle;
+    for (int b = 0; b < BANKS; b++) begin
+      bank = b % BANKS_PER_SLICE;
+      for (int i = 0; i < span; i++) begin
+        group = make_group(b / BANKS_PER_SLICE, bank, bank * span + i);
+        aim = next_due(group) - 13 + longint'(i - span / 2);
+        while (aim < cycle + 4)
+          aim += model.round_cycles;
+        for (int pass = 0; pass < passes; pass++) begin
+          void'(offer((b + 5 * pass) % MARK_PORTS, group, BYTES_BITS'(urand(1, 16'h0FFF)), QUEUE_BITS'(urand(0, 255)),
+                      aim + longint'(pass) * model.round_cycles));
+          if (aim + longint'(pass) * model.round_cycles > last)
+            last = aim + longint'(pass) * model.round_cycles;
+        end
+      end
+    end
+    phase($sformatf("%0d marks aimed from %0d to %0d cycles after their group's visit, last at cycle %0d",
+                    BANKS * span * passes, -span / 2, span / 2, last));
+    wait_ports_idle(int'(last - cycle) + 500);
+    wait_cycles(100);
+  endtask
+
+  // Full load where port p marks only groups whose index is p modulo 16. Two such groups in each bank are probes,
+  // marked only in bursts of two or three once the group is quiet. The other marks go to three groups in each slice,
+  // as every first mark of a group is a fast decrease and too many of them at once would hold the rate streams.
+  task automatic own_groups_load(int cycles);
+    logic [GROUP_BITS-1:0] group;
+    longint taken;
+    int spread;
+    int total;
+    int fell;
+    spread = GROUPS_PER_BANK / MARK_PORTS;
+    foreach (probe[g]) begin
+      probe[g] = 1'b0;
+      probe_queued[g] = 1'b0;
+      probe_armed[g] = 1'b0;
+    end
+    for (int p = 0; p < MARK_PORTS; p++) begin
+      filler_groups[p].delete();
+      ready_probes[p].delete();
+      burst_left[p] = 0;
+      queue_next[p] = QUEUE_BITS'(16 * p);
+      probe_checks[p] = 0;
+      for (int b = 0; b < BANKS; b++)
+        for (int r = 0; r < spread; r++) begin
+          group = make_group(b / BANKS_PER_SLICE, b % BANKS_PER_SLICE, p + MARK_PORTS * r);
+          if ((r + b + p) % spread < PROBES_PER_BANK)
+            probe[group] = 1'b1;
+          else if ((r + b + p) % spread == PROBES_PER_BANK && (b + p) % 2 == 0)
+            filler_groups[p].push_back(group);
+        end
+    end
+
+    // Run the load, noting the ports whose window filled
+    phase($sformatf("full load, each port on its own groups, bursts on %0d quiet probe groups",
+                    BANKS * PROBES_PER_BANK * MARK_PORTS));
+    foreach (ready_fell[p])
+      ready_fell[p] = 1'b0;
+    watch_ready_fall = 1'b1;
+    bytes_max = 255;
+    taken = accepted_total;
+    probing = 1'b1;
+    load_mode = LOAD_OWN;
+    wait_cycles(cycles);
+    watch_ready_fall = 1'b0;
+    fell = 0;
+    foreach (ready_fell[p])
+      if (ready_fell[p])
+        fell++;
+    phase($sformatf("%0d records in %0d cycles, mark_ready fell on %0d ports", accepted_total - taken, cycles, fell));
+    drain();
+    probing = 1'b0;
+
+    // Check every burst gave its fast decrease
+    foreach (probe_armed[g])
+      if (probe_armed[g])
+        fail($sformatf("group %04h: the burst of port %0d gave no fast decrease", g, g % MARK_PORTS));
+    total = 0;
+    for (int p = 0; p < MARK_PORTS; p++) begin
+      total += probe_checks[p];
+      if (probe_checks[p] < 20)
+        fail($sformatf("port %0d: only %0d fast decreases of its probe groups", p, probe_checks[p]));
+    end
+    phase($sformatf("%0d fast decreases carried the first queue of their burst, %0d of them from port %0d", total,
+                    probe_checks[MARK_PORTS - 1], MARK_PORTS - 1));
+  endtask
+
   task automatic test_scan();
     logic [GROUP_BITS-1:0] chosen [24];
     int scripts [5][8];
@@ -1447,6 +1605,12 @@ module cce_tb;
     drain();
     check(model.final_check(cycle));
     check_group(chosen[1]);
+
+    // Marks at every distance before and after a scan visit of their group
+    phase("marks swept across scan visits in every bank");
+    sweep_visits(2);
+    own_groups_load(2200);
+    check(model.final_check(cycle));
   endtask
 
   task automatic test_hot_group();
