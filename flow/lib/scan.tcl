@@ -597,7 +597,8 @@ proc buffer_fanout_tree {net_name master_name max_fanout prefix} {
       set group [lrange $ordered $i [expr {$i + $max_fanout - 1}]]
       set name "${prefix}_${level}_[expr {$i / $max_fanout}]"
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      # Give the net a name of its own, since a netlist reader refuses a cell and a net of one name.
+      set output [odb::dbNet_create $block "${name}_out"]
       [$buffer findITerm Y] connect $output
       set sum_x 0
       set sum_y 0
