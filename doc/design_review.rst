@@ -49,7 +49,7 @@ Trial synthesis at four banks is the only covering run recorded so far. A later 
      - A register behind a clock gate that is disabled during reset keeps its old value, or X after power-up. A FIFO pointer left that way lets a bank return 12 + k credits for 12 entries.
      - medium
      - Every clock gate is forced on while the synchronized reset of its domain is asserted.
-     - four-state reset simulation (not built yet); credit count after a reset in mid-traffic in ``core_reset``, passes (testbench of commit 6096bdd)
+     - four-state reset run on the RTL and the synthesized netlists, passes (record Four-state reset run and scan shift run); credit count after a reset in mid-traffic in ``core_reset``, passes (testbench of commit 6096bdd)
    * - R7
      - The plan gave no rule for a full update queue, although W cannot stall, and a held stream stops every mark port once the windows fill.
      - medium

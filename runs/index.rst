@@ -114,3 +114,5 @@ Records
 - Placement at six banks
 - Slice clock tree and routing
 - CI on a clean clone
+- Testbench and mutants
+- Four-state reset run and scan shift run
