@@ -29,7 +29,7 @@ SLICE_CORNERS := SS TT FF
 
 .PHONY: all ci gate kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
-.PHONY: route-slice finish-slice gds-slice views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
+.PHONY: route-slice finish-slice gds-slice route-top finish-top gds-top views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
 .PHONY: reset-x reset-x-netlist scan-shift $(LEVELS:%=scan-netlist-%)
 
 all: eq clock views gds-slice pictures checks
@@ -95,17 +95,17 @@ $(LEVELS:%=clock-%): clock-%: place-%
 	  --log build/$(design)/logs/clock.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/clock.tcl
 
-# Routing, fill and stream of the slice
-route-slice: route-%: clock-%
+# Routing, fill and stream
+route-slice route-top: route-%: clock-%
 	@$(STAGE) route-$* \
-	  --in build/$(design)/cts.odb $(PNR_INPUTS) \
+	  --in build/$(design)/cts.odb $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
 	  --out build/$(design)/route.odb build/$(design)/route.def \
 	  --log build/$(design)/logs/route.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/route.tcl
 
-finish-slice: finish-%: route-%
+finish-slice finish-top: finish-%: route-%
 	@$(STAGE) finish-$* \
-	  --in build/$(design)/route.odb $(PNR_INPUTS) \
+	  --in build/$(design)/route.odb $(PNR_INPUTS) $(BLOCK_VIEWS_$*) \
 	  --out $(addprefix build/$(design)/final.,odb def v spef) \
 	  --log build/$(design)/logs/finish.log \
 	  -- env LEVEL=$(design) $(PNR_RUN) flow/$(design)/finish.tcl
@@ -117,6 +117,16 @@ gds-slice: gds-%: finish-%
 	  --log build/$(design)/logs/gds.log \
 	  -- $(KLAYOUT) -zz -r flow/lib/gds.py -rd def=build/$(design)/final.def -rd out=build/$(design)/final.gds \
 	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty=fakeregfile_128x64
+
+# The top streams the slice layout into its eight instances.
+gds-top: finish-top gds-slice
+	@$(STAGE) gds-top \
+	  --in build/cce_top/final.def build/cce_slice/final.gds build/cce_slice/views/cce_slice.lef flow/lib/gds.py \
+	  --out build/cce_top/final.gds \
+	  --log build/cce_top/logs/gds.log \
+	  -- $(KLAYOUT) -zz -r flow/lib/gds.py -rd def=build/cce_top/final.def -rd out=build/cce_top/final.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty=fakeregfile_128x64 \
+	    -rd blocks=build/cce_slice/views/cce_slice.lef:build/cce_slice/final.gds
 
 # An ECO runs on request, for example make eco-slice ECO=edits.tcl ECO_FROM=cts
 ECO_FROM ?= cts

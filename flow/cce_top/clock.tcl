@@ -1,12 +1,18 @@
 # Top clock tree
 
 source flow/cce_top/setup.tcl
-
-# Read the slice views of the slice's own tree (views at STAGE=cts). Views of the placed
-# slice give its clk pin the load of every register inside, about 2 pF, and the tree fails.
 set block_libs [list [slice_lib $slow_corner]]
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set repair_corners {SS FF}
+set clock_port clk
+
+# Tree cells
+# The slice views carry the slice tree as max_clock_tree_path (231 ps at SS for a 20 ps
+# edge), and the tree builder takes that as the insertion delay of each slice clk pin. The
+# top's registers then land about that much after the slice pins, where the slices' own
+# registers are clocked. The wider cells shorten the trunk across the 709 um die.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 35
 set hold_margin 0
 
 source flow/lib/clock.tcl

@@ -137,6 +137,7 @@ foreach corner $repair_corners {
   tee -append -file $report_dir/clock_tree.rpt [list report_clock_skew -corner $corner]
   tee -append -file $report_dir/clock_tree.rpt [list report_clock_skew -hold -corner $corner]
 }
+write_clock_arrival_report $report_dir/clock_arrival.rpt
 write_corner_timing_report $report_dir/clock_timing.rpt propagated "placement parasitics"
 write_area_report $report_dir/clock_area.rpt
 

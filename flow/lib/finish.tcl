@@ -46,6 +46,7 @@ foreach corner $repair_corners {
   tee -append -file $report [list report_clock_skew -corner $corner]
   tee -append -file $report [list report_clock_skew -hold -corner $corner]
 }
+write_clock_arrival_report $report_dir/final_clock_arrival.rpt
 write_corner_timing_report $report_dir/final_timing.rpt propagated "extracted parasitics"
 write_area_report $report_dir/final_area.rpt
 report_worst_slack -max

@@ -52,3 +52,32 @@ proc count_route_violations {file} {
   close $channel
   return $count
 }
+
+# Clock arrival at the macros' clock pins and at the level's own registers, late at the
+# slow corner and early at the fast one, derates included
+proc write_clock_arrival_report {file} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set kind [expr {[[$inst getMaster] isBlock] ? "macros" : "registers"}]
+    foreach clock [get_property $pin clocks] {
+      dict lappend groups "[get_full_name $clock] $kind late" [get_property $pin arrival_max_rise]
+      dict lappend groups "[get_full_name $clock] $kind early" [get_property $pin arrival_min_rise]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "%-6s %-10s %-6s %6s %8s %8s %8s %8s" clock sinks edge count min mean max spread]
+  foreach key [lsort [dict keys $groups]] {
+    set values [lsort -real [dict get $groups $key]]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    puts $channel [format "%-6s %-10s %-6s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $values] \
+      $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
+  }
+  close $channel
+}

@@ -23,26 +23,36 @@ set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 # Where an M5 track runs through an SRAM's pin column, the router drops a via onto the pin,
 # and its M4 landing reaches the macro's supply bars 48 nm inside the edge. A thin M5
 # blockage along each pin edge keeps these vias outside the macro. It is removed after
-# detailed routing.
+# detailed routing. A level without SRAMs sets no sram_edge_pin.
 set block [ord::get_db_block]
-set keepout_layer [[ord::get_db_tech] findLayer M5]
-set keepout [expr {round($sram_pin_keepout * [$block getDbUnitsPerMicron])}]
 set keepouts {}
-foreach sram [instances_of $sram_name] {
-  set macro [$sram getBBox]
-  set pin [[$sram findITerm $sram_edge_pin] getBBox]
-  if {[$pin xMin] == [$macro xMin]} {
-    set west [$macro xMin]
-    set east [expr {[$macro xMin] + $keepout}]
-  } else {
-    set west [expr {[$macro xMax] - $keepout}]
-    set east [$macro xMax]
+if {[info exists sram_edge_pin]} {
+  set keepout_layer [[ord::get_db_tech] findLayer M5]
+  set keepout [expr {round($sram_pin_keepout * [$block getDbUnitsPerMicron])}]
+  foreach sram [instances_of $sram_name] {
+    set macro [$sram getBBox]
+    set pin [[$sram findITerm $sram_edge_pin] getBBox]
+    if {[$pin xMin] == [$macro xMin]} {
+      set west [$macro xMin]
+      set east [expr {[$macro xMin] + $keepout}]
+    } else {
+      set west [expr {[$macro xMax] - $keepout}]
+      set east [$macro xMax]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $keepout_layer $west [$macro yMin] $east [$macro yMax]]
   }
-  lappend keepouts [odb::dbObstruction_create $block $keepout_layer $west [$macro yMin] $east [$macro yMax]]
 }
 
 # Route globally
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Set aside the endpoints that the level names
+# Once one path misses by over a tenth of the period, repair on global routes takes the
+# target for out of reach and stops after a step or two. A level can therefore take such
+# paths out of setup repair. They are timed again from the constraints right after it.
+if {[info exists repair_set_aside]} {
+  set_false_path -setup -to [get_pins $repair_set_aside]
+}
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
@@ -53,6 +63,13 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# Time the set-aside endpoints again
+if {[info exists repair_set_aside]} {
+  unset_path_exceptions -setup -to [get_pins $repair_set_aside]
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
 
 # Repair antennas on the global routes
 repair_antennas -ratio_margin 10
