@@ -105,6 +105,17 @@ Each run that decided something has a record on this page's list. Figures are at
      - 0
      - 51,005
      - 145.75 x 118.80
+   * - route-top-1
+     - 1eb07b7
+     - top
+     - routed, filled, GDS
+     - -370 (-52 off the reset inputs)
+     - -4,650
+     - +3.5 (FF)
+     - 6,417 tracks over the adjusted capacity
+     - 0
+     - 128,388
+     - 708.91 x 353.70
 
 Records
 -------
@@ -116,3 +127,4 @@ Records
 - CI on a clean clone
 - Testbench and mutants
 - Four-state reset run and scan shift run
+- First routing of the top
