@@ -105,6 +105,17 @@ Each run that decided something has a record on this page's list. Figures are at
      - 0
      - 51,005
      - 145.75 x 118.80
+   * - signoff-slice-1
+     - 970fc98
+     - slice
+     - full sign-off run (FAIL, 19 passed)
+     - +16.2 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - none
+     - 0
+     - 51,005
+     - 145.75 x 118.80
    * - route-top-1
      - 1eb07b7
      - top
@@ -128,3 +139,4 @@ Records
 - Testbench and mutants
 - Four-state reset run and scan shift run
 - First routing of the top
+- First full sign-off of the slice
