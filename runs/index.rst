@@ -106,7 +106,7 @@ Each run that decided something has a record on this page's list. Figures are at
      - 51,005
      - 145.75 x 118.80
    * - signoff-slice-1
-     - 970fc98
+     - 8030337
      - slice
      - full sign-off run (FAIL, 19 passed)
      - +16.2 (sign-off)

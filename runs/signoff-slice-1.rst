@@ -1,7 +1,7 @@
 First full sign-off of the slice
 ================================
 
-Run signoff-slice-1 ran the whole sign-off command on the routed slice (``make THREADS=4 gds-slice views-slice``, then ``signoff run signoff/cce_slice.toml -j 4``) at commit 970fc98's flow, before the fix of commit 1345e0a. It ended SIGNOFF FAIL after 35 minutes: 19 checks passed and 9 failed.
+Run signoff-slice-1 ran the whole sign-off command on the routed slice (``make THREADS=4 gds-slice views-slice``, then ``signoff run signoff/cce_slice.toml -j 4``) on the working tree of commit 8030337, before the fix of commit 1345e0a. It ended SIGNOFF FAIL after 35 minutes: 19 checks passed and 9 failed.
 
 .. code-block:: text
 
