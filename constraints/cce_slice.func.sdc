@@ -31,5 +31,9 @@ output_budget clk 0.40 [get_ports {dbg_rsp_valid dbg_rsp_data*}]
 input_budget clk 0.40 [get_ports rst_n]
 
 # Scan ports
-input_budget clk 0.50 [get_ports {scan_en scan_in*}]
-output_budget clk 0.50 [get_ports scan_out*]
+# A chain's first and last flops stand next to their pins, while the top runs a long wire from
+# its own south edge and keeps half the period outside, so the slice leaves the top three
+# quarters.
+input_budget clk 0.50 [get_ports scan_en]
+input_budget clk 0.75 [get_ports scan_in*]
+output_budget clk 0.75 [get_ports scan_out*]

@@ -37,9 +37,25 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Reset pins
 # rst_n and presetn are asynchronous and feed only their two-flop synchronizers. Each keeps half a
-# period of its own clock as its budget, is bounded to one period and has no hold check.
+# period of its own clock as its budget, is bounded to one period and has no hold check. The bound
+# ignores clock latency but still counts the input delay from the mean clock arrival, so it adds
+# that arrival, the latest of the session's corners.
+proc latest_mean_arrival {clock} {
+  if {![catch {mean_clock_arrival $clock} arrival]} {
+    return $arrival
+  }
+  if {![regexp {name one of the corners (.+), or use} $arrival -> corners]} {
+    error "latest_mean_arrival: $arrival"
+  }
+  set latest 0.0
+  foreach corner $corners {
+    set latest [expr {max($latest, [mean_clock_arrival $clock $corner])}]
+  }
+  return $latest
+}
+
 input_budget clk 0.50 [get_ports rst_n]
 input_budget pclk 0.50 [get_ports presetn]
-set_max_delay $period(clk) -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay $period(pclk) -ignore_clock_latency -from [get_ports presetn]
+set_max_delay [expr {$period(clk) + [latest_mean_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$period(pclk) + [latest_mean_arrival pclk]}] -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

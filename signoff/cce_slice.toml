@@ -43,6 +43,12 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
 name = ["*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
