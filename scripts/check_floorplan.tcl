@@ -456,7 +456,8 @@ if {$level eq "cce_slice"} {
   }
   check [expr {[llength $banks] > 0 && [llength $srams] == 2 * [llength $banks] && $banks eq $numbers}] \
     "[llength $srams] SRAMs in banks $banks (target two in each of banks 0 to N-1)"
-  set column_width [expr {$die_width / max(1, [llength $banks])}]
+  set core_west [um [$core xMin]]
+  set column_width [expr {[um [$core dx]] / max(1, [llength $banks])}]
   set band_bottom $die_height
   set pairs [dict create]
   foreach sram $srams {
@@ -472,7 +473,7 @@ if {$level eq "cce_slice"} {
     set wanted [expr {$side eq "a" ? "MY" : "R0"}]
     check [expr {$orientation eq $wanted}] "$name is $orientation (target $wanted)"
     check [expr {abs($y1 - [um [$core yMax]]) < 0.05}] [format "%s is flush with the north edge (top at %.3f)" $name $y1]
-    check [expr {$x0 >= $bank * $column_width - 0.1 && $x1 <= ($bank + 1) * $column_width + 0.1}] \
+    check [expr {$x0 >= $core_west + $bank * $column_width - 0.1 && $x1 <= $core_west + ($bank + 1) * $column_width + 0.1}] \
       [format "%s lies in column %d (%.3f to %.3f)" $name $bank $x0 $x1]
   }
   dict for {bank sides} $pairs {

@@ -18,15 +18,25 @@ read_level_netlist
 # rows), so that SRAMs flush with the north edge have their M4 pins on track.
 set core_width 145.746
 set core_height 118.80
+
+# Keep every shape inside the outline
+# The rails and the straps' via landings reach past the core edge by up to 17 nm, and the
+# top's wires run along the slice edge. A margin of four rows (20 sites) keeps the rows on
+# the same M2 track grid.
+set core_margin 1.08
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_top [expr {$core_margin + $core_height}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the SRAM band
 # Each bank owns an equal column. Its SRAM a is mirrored against the west side of the
 # column and SRAM b stands against the east side, so their pin edges face each other and
-# neighbouring banks meet back to back.
+# neighbouring banks meet back to back. The band's bottom edge is kept on the M4 track grid
+# (0.048 um), so it sits up to 48 nm below the core's north edge.
 set srams [instances_of $sram_name]
 set banks {}
 foreach sram $srams {
@@ -49,8 +59,8 @@ foreach sram $srams {
   }
   set width [microns [[$sram getMaster] getWidth]]
   set height [microns [[$sram getMaster] getHeight]]
-  set west [snap [expr {$bank * $column_width}] $site_width]
-  set east [snap [expr {($bank + 1) * $column_width}] $site_width]
+  set west [expr {$core_margin + [snap [expr {$bank * $column_width}] $site_width]}]
+  set east [expr {$core_margin + [snap [expr {($bank + 1) * $column_width}] $site_width]}]
   if {$side eq "a"} {
     set x $west
     set orientation MY
@@ -58,10 +68,11 @@ foreach sram $srams {
     set x [expr {$east - $width}]
     set orientation R0
   }
-  place_macro -macro_name $name -location [list $x [expr {$core_height - $height}]] -orientation $orientation -exact
+  set y [expr {floor(($core_top - $height) / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $sram setPlacementStatus FIRM
 }
-set band_bottom [expr {$core_height - $height}]
+set band_bottom $y
 puts [format "floorplan: %d banks in columns of %.3f um, %.3f um between the pin edges of a pair" \
   $bank_count $column_width [expr {$column_width - 2 * $width}]]
 
@@ -83,9 +94,9 @@ source flow/cce_slice/pdn.tcl
 set_io_pin_constraint -pin_names [port_names {mark_valid* mark_data* mark_credit*}] -region left:1-45
 set_io_pin_constraint -pin_names [port_names {rate_valid rate_ready rate_data*}] \
   -region right:[expr {$band_bottom - 14}]-[expr {$band_bottom - 1}]
-set_io_pin_constraint -pin_names clk -region bottom:[expr {$core_width / 2 - 1}]-[expr {$core_width / 2 + 1}]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$die_width / 2 - 1}]-[expr {$die_width / 2 + 1}]
 set_io_pin_constraint -pin_names [port_names {scan_in* scan_out*}] \
-  -region bottom:[expr {$core_width - 20}]-[expr {$core_width - 2}]
+  -region bottom:[expr {$die_width - 20}]-[expr {$die_width - 2}]
 set_io_pin_constraint -pin_names [port_names {cfg_* dbg_* slice_id* rst_n scan_en}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
