@@ -77,6 +77,39 @@ set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the channel mouths free of cells
+# Each slice's lanes enter its west edge next to the spine, after coming down the channel from
+# the spine. Cells placed there took the low metal that those wires need to turn into the pins,
+# and global routing overflowed at every channel mouth. Soft blockages, which keep the taps and
+# take only the cells that repair adds later, cover the channel beside the lane pins, from the
+# spine to 2 um past the last pin.
+set lane_pin_high -1e9
+foreach mterm [$slice_master getMTerms] {
+  if {[regexp {^mark_} [$mterm getName]]} {
+    set lane_pin_high [expr {max($lane_pin_high, [microns [[$mterm getBBox] yMax]])}]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach slice $slices {
+  regexp {^u_slice_([0-9]+)$} [$slice getName] -> index
+  if {$index % $columns == 0} {
+    continue
+  }
+  set box [$slice getBBox]
+  set west [microns [$box xMin]]
+  if {[$slice getOrient] eq "MX"} {
+    set low [expr {[microns [$box yMax]] - $lane_pin_high - 2}]
+    set high [microns [$box yMax]]
+  } else {
+    set low [microns [$box yMin]]
+    set high [expr {[microns [$box yMin]] + $lane_pin_high + 2}]
+  }
+  set corners [list [expr {$west - $channel}] $low $west $high]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $corners {expr {round($value * $dbu)}}]]
+  $blockage setSoft
+  puts [format "floorplan: channel west of %s kept free at %.1f %.1f %.1f %.1f" [$slice getName] {*}$corners]
+}
+
 # Fence the rate stages
 # The strip register of each stream stands in the channel just outside the rate pins of its
 # slice, and its output register in the east column beside the stream's pins, as the port
@@ -100,7 +133,6 @@ foreach mterm [$slice_master getMTerms] {
 }
 set streams [llength [get_ports rate_valid*]]
 set stream_span [expr {$die_height / $streams}]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach slice $slices {
   regexp {^u_slice_([0-9]+)$} [$slice getName] -> stream
   set box [$slice getBBox]

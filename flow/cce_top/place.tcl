@@ -2,7 +2,14 @@
 
 source flow/cce_top/setup.tcl
 set block_libs [list [slice_lib $slow_corner]]
-set place_density 0.65
+
+# Spread the spine's logic
+# The top's own cells fill about an eighth of the area beside the slices, and the spine's
+# west end and the channel mouths carry the lanes of six slices. At a density of 0.65 the
+# crossbar packed the spine above the second column, and global routing overflowed there
+# and in the channels on each side of it.
+set place_density 0.55
+set place_routability 1
 
 # The drop is judged from the bumps that the floorplan wrote, and each slice draws the power
 # that its own placement estimated.

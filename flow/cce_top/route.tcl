@@ -6,9 +6,9 @@ set repair_corners {SS FF}
 set routing_adjustment 0.25
 set hold_margin 5
 
-# The reset synchronizers' first stages miss setup by 340 to 420 ps, because their input
-# delay counts from the mean clock arrival while their bound ignores clock latency. No
-# repair can close that, so they are set aside while the rest is repaired.
-set repair_set_aside {u_control.u_reset_core.u_pin_sync.meta$_DFF_P_/D u_control.u_reset_apb.u_core_reset_sync.meta$_SDFF_PP1_/D}
+# Setup repair on the global routes took the SLVT share from 17% to 26%, and many of those
+# cells sit on paths with slack to spare. After that repair, every SLVT cell that keeps 25 ps
+# or more goes back to LVT. Detailed routing has given back 20 to 40 ps on these paths.
+set slvt_recovery_slack 25
 
 source flow/lib/route.tcl

@@ -57,3 +57,15 @@ proc save_stage {stage} {
   write_def $level_dir/$stage.def
   puts "$stage: wrote $level_dir/$stage.odb and .def"
 }
+
+# Repair slew, load and fanout with LVT cells alone
+# The slew buffers are many and rarely on a critical path, and SLVT is held to a quarter of
+# the cells, so it is kept for timing repair.
+proc repair_design_lvt {} {
+  global dont_use
+  set slvt [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt
+  repair_design
+  unset_dont_use $slvt
+  set_dont_use $dont_use
+}

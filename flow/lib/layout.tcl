@@ -81,3 +81,40 @@ proc write_clock_arrival_report {file} {
   }
   close $channel
 }
+
+# Swap SLVT cells back to their LVT twins where slack allows
+# Repair reaches for SLVT on every step, while the specification caps it at a quarter of the
+# cells. A cell whose every output keeps more than the given setup slack goes back to LVT,
+# and the setup repair that follows takes back the few that a path needs.
+proc recover_slvt {min_slack} {
+  set candidates {}
+  set swapped 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]] || [$master isFiller] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst < $min_slack} {
+      incr kept
+      continue
+    }
+    lappend candidates [list $inst [regsub {_SL$} [$master getName] {_L}]]
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst twin
+    replace_cell [$inst getName] $twin
+    incr swapped
+  }
+  puts "recover_slvt: $swapped SLVT cells back to LVT, $kept kept with under $min_slack ps of slack"
+}

@@ -35,7 +35,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 
 # Stitch the scan chains
 stitch_scan_chains $scan_domains 1000 $scan_excluded_ends $report_dir/scan_chains.rpt $scan_pin_layer
-buffer_fanout_tree scan_en BUFx4_ASAP7_75t_L 24 scan_enable_buffer
+buffer_fanout_tree scan_en BUFx4_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L 4 scan_enable_buffer
 
 # Buffer the ports
 # Every switching port gets its own buffer, small on inputs and strong on outputs. scan_en,
@@ -44,7 +44,12 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Place again for timing
-global_placement -timing_driven -skip_initial_place -density $place_density
+# A level that sets place_routability also spreads cells out of congested spots.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -skip_initial_place -density $place_density
 
 # Release the fences
 # The fenced registers stand inside their fences now. Buffers that repair adds on a fenced
@@ -62,7 +67,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_lvt
 
 # Repair setup and legalize
 # Setup is repaired before the tree, so that long wires to the blocks' and the die's ports

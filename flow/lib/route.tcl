@@ -44,32 +44,37 @@ if {[info exists sram_edge_pin]} {
 }
 
 # Route globally
+utl::teeStringBegin
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
-
-# Set aside the endpoints that the level names
-# Once one path misses by over a tenth of the period, repair on global routes takes the
-# target for out of reach and stops after a step or two. A level can therefore take such
-# paths out of setup repair. They are timed again from the constraints right after it.
-if {[info exists repair_set_aside]} {
-  set_false_path -setup -to [get_pins $repair_set_aside]
-}
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_lvt
 repair_timing -setup
+if {[info exists slvt_recovery_slack]} {
+  recover_slvt $slvt_recovery_slack
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-# Time the set-aside endpoints again
-if {[info exists repair_set_aside]} {
-  unset_path_exceptions -setup -to [get_pins $repair_set_aside]
-  read_sdc $sdc_func
-  set_propagated_clock [all_clocks]
+# Keep the last overflow of the global routes for the flow gate
+set global_log [utl::teeStringEnd]
+if {![regexp {GRT-0096} $global_log]} {
+  error "route: no congestion report in the global router's output"
 }
+# Both the first route's rounds and the incremental rerouting report what they left, so the
+# last figure stands.
+set overflow_tracks 0
+foreach {line tracks} [regexp -all -inline -line {(?:Overflow:|exceed the adjusted capacity by) ([0-9]+) tracks} $global_log] {
+  set overflow_tracks $tracks
+}
+set channel [open $report_dir/global_route_overflow.rpt w]
+puts $channel "overflow_tracks $overflow_tracks"
+close $channel
+puts "route: global route overflow $overflow_tracks tracks"
 
 # Repair antennas on the global routes
 repair_antennas -ratio_margin 10

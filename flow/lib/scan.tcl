@@ -569,11 +569,11 @@ proc stitch_scan_chains {domains max_length excluded_ends report {pin_layer ""}}
 }
 
 # Drive a high-fanout net through a tree of buffers placed at their sinks' centres, with a
-# single buffer at the root
-proc buffer_fanout_tree {net_name master_name max_fanout prefix} {
+# single buffer at the root. The leaves take many nearby sinks each. Above them the buffers
+# lie far apart, so each level up takes few of them with a stronger cell.
+proc buffer_fanout_tree {net_name leaf_master_name leaf_fanout upper_master_name upper_fanout prefix} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
-  set master [[ord::get_db] findMaster $master_name]
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
@@ -591,6 +591,13 @@ proc buffer_fanout_tree {net_name master_name max_fanout prefix} {
     set ordered {}
     foreach inst [scan_order_by_location [dict keys $by_inst]] {
       lappend ordered {*}[dict get $by_inst $inst]
+    }
+    if {$level == 0} {
+      set master [[ord::get_db] findMaster $leaf_master_name]
+      set max_fanout $leaf_fanout
+    } else {
+      set master [[ord::get_db] findMaster $upper_master_name]
+      set max_fanout $upper_fanout
     }
     set next {}
     for {set i 0} {$i < [llength $ordered]} {incr i $max_fanout} {
