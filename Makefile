@@ -27,14 +27,25 @@ KIT = build/stamps/kit
 
 SLICE_CORNERS := SS TT FF
 
-.PHONY: all ci gate kit synth eq floorplan place clock views pictures checks early clean
+.PHONY: all ci signoff gate kit synth eq floorplan place clock views pictures checks early clean
 .PHONY: $(foreach stage,synth eq floorplan place clock eco picture check early,$(LEVELS:%=$(stage)-%))
 .PHONY: route-slice finish-slice gds-slice route-top finish-top gds-top views-slice $(SLICE_CORNERS:%=views-slice-%) $(LEVELS:%=function-%)
-.PHONY: reset-x reset-x-netlist scan-shift $(LEVELS:%=scan-netlist-%)
+.PHONY: reset-x reset-x-netlist scan-shift $(LEVELS:%=scan-netlist-%) final-checks $(foreach mode,func shift,$(LEVELS:%=final-checks-%-$(mode)))
 
 all: eq clock views gds-slice pictures checks
 
-ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift gate
+ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift final-checks eq-final flat-timing gate
+
+# Full sign-off of every level from the committed files, slice first, with the own checks
+SIGNOFF_LEVELS := cce_slice cce_top
+OWN_CHECKS := eq eq-final checks reset-x reset-x-netlist scan-shift final-checks flat-timing gate
+signoff: gds-slice gds-top views-slice
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	echo "signoff: own checks and sign-off runs ended with status $$status"; exit $$status
 
 synth: $(LEVELS:%=synth-%)
 eq: $(LEVELS:%=eq-%)
@@ -66,6 +77,18 @@ $(LEVELS:%=eq-%): eq-%: synth-%
 	  --out build/$(design)/eq/report.json \
 	  --log build/$(design)/logs/eq.log \
 	  -- $(EQUIV_RUN) $(design)
+
+# Equivalence of the routed netlists
+# The reference is written again from the RTL without scan_out, so the RTL and setup files are inputs too.
+.PHONY: eq-final $(LEVELS:%=eq-final-%)
+eq-final: $(LEVELS:%=eq-final-%)
+
+$(LEVELS:%=eq-final-%): eq-final-%: synth-% finish-%
+	@$(STAGE) eq-final-$* \
+	  --in build/$(design)/final.v $(SYNTH_OUTPUTS) $(RTL) $(SETUP) $(EQUIV_SCRIPTS) $(KIT) \
+	  --out build/$(design)/eq_final/report.json \
+	  --log build/$(design)/logs/eq_final.log \
+	  -- $(EQUIV_RUN) $(design) final
 
 # Place and route
 # The top reads the slice through its abstract and timing views.
@@ -182,8 +205,34 @@ scan-shift: $(LEVELS:%=scan-netlist-%)
 	SIM_RUN="$(SIM_RUN)" bash tests/scan_shift/run.sh slice build/cce_slice/scan/place.v "" build/scan_shift/slice
 	SIM_RUN="$(SIM_RUN)" bash tests/scan_shift/run.sh top build/cce_top/scan/place.v build/cce_slice/scan/place.v build/scan_shift/top
 
-# Flow gate: negative slack or router violations that signoff/pending does not list
-gate: place
+# Routed-level checks of each mode
+MODES := func shift
+CHECK_INPUTS = flow/lib/final_checks.tcl flow/lib/report.tcl flow/lib/floorplan.tcl constraints/cce_$(1).*.sdc \
+  constraints/cce_$(1).sdc flow/cce_$(1)/setup.tcl $(KIT)
+define final_checks_rule
+final-checks-$(1)-$(2): finish-$(1)
+	@$$(STAGE) final-checks-$(1)-$(2) \
+	  --in build/cce_$(1)/final.odb build/cce_$(1)/final.spef $(call CHECK_INPUTS,$(1)) $$(BLOCK_VIEWS_$(1)) \
+	  --out build/cce_$(1)/reports/final_checks_$(2).rpt \
+	  --log build/cce_$(1)/logs/final_checks_$(2).log \
+	  -- env LEVEL=cce_$(1) MODE=$(2) $$(PNR_RUN) flow/lib/final_checks.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call final_checks_rule,$(level),$(mode)))))
+final-checks: $(foreach mode,$(MODES),$(LEVELS:%=final-checks-%-$(mode)))
+
+# Flat timing of the routed top with every slice's netlist and parasitics in place
+# It rebuilds nothing, so run finish-top and finish-slice first.
+FLAT_INPUTS := $(KIT) $(addprefix build/cce_top/final.,v spef) $(addprefix build/cce_slice/final.,v spef)
+
+.PHONY: flat-timing
+flat-timing:
+	@missing="$(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))"; \
+	  test -z "$$missing" || { echo "flat-timing: missing $$missing, run make finish-top first" >&2; exit 1; }
+	PNR_RUN="$(PNR_RUN)" python3 scripts/flat_timing.py . build/flat
+
+# Flow gate: negative slack, router violations, unmatched constraints, unconstrained
+# endpoints, unrouted nets or unconnected supplies that signoff/pending does not list
+gate: final-checks
 	python3 scripts/flow_gate.py
 
 # Function checks of the sign-off command on the RTL and testbench

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flow gate on the last stage that each level reached"""
+"""Flow gate on the routed levels"""
 
 import re
 import sys
@@ -7,8 +7,10 @@ from pathlib import Path
 
 LEVELS = ["cce_slice", "cce_top"]
 
-# Stages from the deepest down, each with its timing report
-STAGES = [("final", "final_timing.rpt"), ("place", "place_timing.rpt")]
+MODES = ["func", "shift"]
+
+# The specification's cap on SLVT cells, in percent of the cells
+SLVT_LIMIT = 25.0
 
 
 def read_pending(path):
@@ -22,6 +24,12 @@ def read_pending(path):
     return rows
 
 
+def read_report(path):
+    if not path.exists():
+        raise SystemExit(f"gate: {path} is missing")
+    return path.read_text()
+
+
 def figure(text, pattern, report):
     match = re.search(pattern, text, re.M)
     if not match:
@@ -31,28 +39,42 @@ def figure(text, pattern, report):
 
 def level_items(root, level):
     reports = root / "build" / level / "reports"
-    for stage, name in STAGES:
-        report = reports / name
-        if report.exists():
-            break
-    else:
-        raise SystemExit(f"gate: {level} has no timing report of any stage under {reports}")
-    text = report.read_text()
+    report = reports / "final_timing.rpt"
+    text = read_report(report)
     setup = figure(text, r"^wns max\s+(\S+)", report)
     total = figure(text, r"^tns max\s+(\S+)", report)
     hold = figure(text, r"^worst slack min\s+(\S+)", report)
-    print(f"gate: {level} reached {stage}: wns {setup:.2f} ps, tns {total:.2f} ps, worst hold {hold:.2f} ps")
+    print(f"gate: {level} routed: wns {setup:.2f} ps, tns {total:.2f} ps, worst hold {hold:.2f} ps")
     items = {
-        f"{level}_setup": (setup < 0, f"setup wns {setup:.2f} ps, tns {total:.2f} ps at {stage}"),
-        f"{level}_hold": (hold < 0, f"worst hold {hold:.2f} ps at {stage}"),
+        f"{level}_setup": (setup < 0, f"setup wns {setup:.2f} ps, tns {total:.2f} ps"),
+        f"{level}_hold": (hold < 0, f"worst hold {hold:.2f} ps"),
     }
-    if stage == "final":
-        drc = reports / "final_drc.rpt"
-        if not drc.exists():
-            raise SystemExit(f"gate: {level} is routed but {drc} is missing")
-        count = len(re.findall(r"^violation type:", drc.read_text(), re.M))
-        print(f"gate: {level} router violations {count}")
-        items[f"{level}_router_drc"] = (count > 0, f"{count} router violations")
+
+    # Global route overflow left for detailed routing
+    overflow_report = reports / "global_route_overflow.rpt"
+    overflow = int(figure(read_report(overflow_report), r"^overflow_tracks\s+(\d+)", overflow_report))
+    items[f"{level}_global_overflow"] = (overflow > 0, f"{overflow} tracks of global route overflow")
+
+    # Router violations with the fill in place
+    drc = reports / "final_drc.rpt"
+    count = len(re.findall(r"^violation type:", read_report(drc), re.M))
+    items[f"{level}_router_drc"] = (count > 0, f"{count} router violations")
+
+    # Constraints, endpoints, wires and supplies in each mode
+    for mode in MODES:
+        checks = reports / f"final_checks_{mode}.rpt"
+        text = read_report(checks)
+        unmatched = int(figure(text, r"^unmatched_constraints\s+(\d+)", checks))
+        unconstrained = int(figure(text, r"^unconstrained_endpoints\s+(\d+)", checks))
+        unrouted = int(figure(text, r"^unrouted_nets\s+(\d+)", checks))
+        floating = int(figure(text, r"^unconnected_supplies\s+(\d+)", checks))
+        items[f"{level}_{mode}_unmatched_constraints"] = (unmatched > 0, f"{unmatched} constraints match nothing")
+        items[f"{level}_{mode}_unconstrained_endpoints"] = (unconstrained > 0, f"{unconstrained} unconstrained endpoints")
+        if mode == MODES[0]:
+            slvt = figure(text, r"^slvt_percent\s+(\S+)", checks)
+            items[f"{level}_slvt_share"] = (slvt > SLVT_LIMIT, f"SLVT {slvt:.2f}% of cells (limit {SLVT_LIMIT:.0f}%)")
+            items[f"{level}_unrouted_nets"] = (unrouted > 0, f"{unrouted} unrouted nets")
+            items[f"{level}_unconnected_supplies"] = (floating > 0, f"{floating} unconnected supply pins or grids")
     return items
 
 

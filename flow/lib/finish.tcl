@@ -38,6 +38,11 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $level_dir/final.spef
 read_spef $level_dir/final.spef
 
+# Read the constraints again with the wires extracted
+# The bounds on the reset pins add the mean clock arrival, which is taken when the file is read.
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
 # Write the reports
 set report $report_dir/final_clock.rpt
 file delete $report

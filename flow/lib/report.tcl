@@ -108,3 +108,102 @@ proc write_ir_report {file sources {block_powers {}}} {
     tee -append -file $file [list analyze_power_grid -net $net -vsrc $vsrc]
   }
 }
+
+# Read one mode's constraints and count the lines that match nothing
+proc read_mode_sdc {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set text [utl::teeStringEnd]
+  set misses [regexp -all -line -inline {^\[WARNING STA-[0-9]+\].*(?:not found|nothing|empty).*$} $text]
+  return $misses
+}
+
+# Routed-level checks that the flow gate reads: constraints that match nothing and
+# unconstrained endpoints in one mode, nets without wires and supply pins without a net
+proc write_final_checks {file mode sdc} {
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  puts $channel "mode $mode, constraints $sdc"
+
+  # Check the mode's constraints
+  set misses [read_mode_sdc $sdc]
+  set_propagated_clock [all_clocks]
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+  set listed 0
+  regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> listed
+  puts $channel "unmatched_constraints [llength $misses]"
+  foreach line $misses {
+    puts $channel "  $line"
+  }
+
+  # Set apart inputs that the logic never reads, which start no path
+  set unconstrained {}
+  set unread {}
+  foreach line [lsearch -all -inline -regexp [split $text "\n"] {^\s+\S}] {
+    set name [string trim $line]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" \
+        && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend unread $name
+    } else {
+      lappend unconstrained $name
+    }
+  }
+  if {[llength $unconstrained] + [llength $unread] != $listed} {
+    error "checks: check_setup counted $listed unconstrained endpoints but listed [expr {[llength $unconstrained] + [llength $unread]}]"
+  }
+  puts $channel "unconstrained_endpoints [llength $unconstrained]"
+  foreach name [lrange $unconstrained 0 19] {
+    puts $channel "  $name"
+  }
+  puts $channel "unread_inputs [llength $unread]"
+  foreach name $unread {
+    puts $channel "  $name"
+  }
+
+  # Find signal nets that join two or more pins without a wire
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts $channel "unrouted_nets [llength $unrouted]"
+  foreach name [lrange $unrouted 0 19] {
+    puts $channel "  $name"
+  }
+
+  # Find supply pins without a net and supply shapes that don't join
+  set floating {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} connected] || !$connected} {
+      lappend floating "$net grid"
+    }
+  }
+  puts $channel "unconnected_supplies [llength $floating]"
+  foreach name [lrange $floating 0 19] {
+    puts $channel "  $name"
+  }
+
+  # Count the SLVT share of the cells, fill and taps aside
+  set summary [area_summary]
+  puts $channel [format "slvt_percent %.2f (%d of %d cells)" \
+    [expr {100.0 * [dict get $summary slvt_cells] / max(1, [dict get $summary cells])}] \
+    [dict get $summary slvt_cells] [dict get $summary cells]]
+  close $channel
+  puts "checks: $mode [llength $misses] unmatched constraints, [llength $unconstrained] unconstrained endpoints,\
+ [llength $unread] unread inputs, [llength $unrouted] unrouted nets, [llength $floating] unconnected supplies"
+}
