@@ -70,7 +70,8 @@
       "+test=dither",
       "+test=scan",
       "+test=hot_group",
-      "+test=apb"
+      "+test=apb",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1613,6 +1613,71 @@ module cce_tb;
     check(model.final_check(cycle));
   endtask
 
+  function int free_groups(int bank);
+    int count;
+    count = 0;
+    for (int i = 0; i < GROUPS_PER_BANK; i++)
+      if (!reserved[make_group(bank / BANKS_PER_SLICE, bank % BANKS_PER_SLICE, i)])
+        count++;
+    return count;
+  endfunction
+
+  // Every port starts a run of marks on one crowded bank and mixes in marks for three other banks. All marks of a port
+  // for one of those banks go to one quiet group, so the fast decrease must carry the queue of the first of them. A
+  // window that lets a later entry of a bank pass an earlier one shows up as a wrong queue.
+  task automatic window_patterns(int rounds, int length);
+    logic [GROUP_BITS-1:0] fresh [MARK_PORTS][3];
+    logic [GROUP_BITS-1:0] group;
+    int crowded;
+    int banks [3];
+    int pick;
+    int quiet_marks;
+    longint start;
+    start = cycle;
+    quiet_marks = 0;
+    for (int r = 0; r < rounds; r++) begin
+      crowded = urand(0, BANKS - 1);
+      for (int b = 0; b < 3; b++)
+        do
+          banks[b] = urand(0, BANKS - 1);
+        while (banks[b] == crowded || free_groups(banks[b]) < MARK_PORTS || (b > 0 && banks[b] == banks[0]) ||
+               (b > 1 && banks[b] == banks[1]));
+
+      // Offer each port's run at once
+      for (int p = 0; p < MARK_PORTS; p++) begin
+        for (int b = 0; b < 3; b++)
+          fresh[p][b] = random_group_in(banks[b] / BANKS_PER_SLICE, banks[b] % BANKS_PER_SLICE);
+        for (int m = 0; m < length; m++) begin
+          pick = (m == 0 || urand(1, 100) <= 40) ? -1 : urand(0, 2);
+          if (pick < 0) begin
+            group = make_group(crowded / BANKS_PER_SLICE, crowded % BANKS_PER_SLICE, p);
+            reserved[group] = 1'b1;
+          end else begin
+            group = fresh[p][pick];
+            quiet_marks++;
+          end
+          void'(offer(p, group, BYTES_BITS'(urand(1, 255)), queue_next[p], cycle + 1));
+          queue_next[p]++;
+        end
+      end
+      wait_ports_idle(4000);
+      wait_cycles(urand(0, 40));
+    end
+    phase($sformatf("%0d runs of %0d marks on every port, %0d marks to quiet groups, in %0d cycles", rounds, length,
+                    quiet_marks, cycle - start));
+  endtask
+
+  task automatic test_window();
+    watchdog_limit = 20000;
+    start_engine(config_of(7, 16'h7FFF, 0));
+    foreach (queue_next[p])
+      queue_next[p] = QUEUE_BITS'(16 * p);
+    phase("runs on a crowded bank with two-mark groups in other banks, on every port");
+    window_patterns(80, 8);
+    drain();
+    check(model.final_check(cycle));
+  endtask
+
   task automatic test_hot_group();
     logic [GROUP_BITS-1:0] hot;
     logic [GROUP_BITS-1:0] neighbour;
@@ -1767,6 +1832,7 @@ module cce_tb;
       "scan": test_scan();
       "hot_group": test_hot_group();
       "apb": test_apb();
+      "window": test_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     phase($sformatf("%0d cycles, %0d marks taken, %0d updates, %0d fast decreases", cycle, accepted_total,
