@@ -35,7 +35,6 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 
 # Stitch the scan chains
 stitch_scan_chains $scan_domains 1000 $scan_excluded_ends $report_dir/scan_chains.rpt $scan_pin_layer
-buffer_fanout_tree scan_en BUFx4_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L 4 scan_enable_buffer
 
 # Buffer the ports
 # Every switching port gets its own buffer, small on inputs and strong on outputs. scan_en,
@@ -50,6 +49,11 @@ if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
 global_placement -timing_driven {*}$place_options -skip_initial_place -density $place_density
+
+# Buffer scan_en
+# The tree is built on the timing-driven placement, since the first one moves its sinks by
+# tens of um at the top and left its leaves with up to 1 ns of slew.
+buffer_fanout_tree scan_en BUFx4_ASAP7_75t_L 24 BUFx12f_ASAP7_75t_L 4 scan_enable_buffer
 
 # Release the fences
 # The fenced registers stand inside their fences now. Buffers that repair adds on a fenced

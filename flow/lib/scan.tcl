@@ -632,9 +632,10 @@ proc buffer_fanout_tree {net_name leaf_master_name leaf_fanout upper_master_name
   }
   global_connect
 
-  # Keep the tree through timing repair, which would rebuild it
-  foreach object $tree {
-    $object setDoNotTouch 1
+  # Keep the tree's buffers through timing repair, which would rebuild it
+  # Its nets stay free, so that repair can put repeaters on the long upper wires.
+  foreach {buffer output} $tree {
+    $buffer setDoNotTouch 1
   }
   puts "scan: $net_name buffered by $count cells in $level levels"
 }
