@@ -14,7 +14,9 @@ EQUIV_RUN = bash tools/equiv.sh
 # Synthesis leaves the netlist and what the equivalence check reads beside it
 SYNTH_OUTPUTS = $(addprefix build/$(design)/synth/,$(design).v $(design).ref.v $(design).ref.v.boxes $(design).ref.found equiv.txt hints)
 
-# Place and route reads OpenROAD Tcl scripts
+# Place and route reads OpenROAD Tcl scripts, with hooks for the router's own commands
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation compiles and runs a testbench in one call
