@@ -92,7 +92,7 @@ $(LEVELS:%=eq-final-%): eq-final-%: synth-% finish-%
 
 # Place and route
 # The top reads the slice through its abstract and timing views.
-PNR_INPUTS = constraints/$(design).*.sdc constraints/$(design).sdc $(wildcard flow/lib/*.tcl) $(wildcard flow/$(design)/*.tcl) $(KIT)
+PNR_INPUTS = constraints/$(design).*.sdc constraints/$(design).sdc $(wildcard flow/lib/*.tcl) $(wildcard flow/$(design)/*.tcl) $(KIT) $(PNR_HOOKS)
 BLOCK_VIEWS_top := build/cce_slice/views build/cce_slice/reports/place_ir.rpt
 
 floorplan-slice: synth-slice

@@ -4,6 +4,7 @@ source flow/cce_slice/setup.tcl
 set block_libs {}
 set repair_corners {SS FF}
 set routing_adjustment 0.25
+set upper_routing_adjustment 0.10
 set sram_edge_pin rclk
 set sram_pin_keepout 0.1
 

@@ -118,12 +118,14 @@ if {[llength $sram_clock_iterms] > 0} {
 }
 
 # Read the constraints again, so that port budgets count from the built tree
+# The wires are estimated first, because the reset pins' bounds take the mean clock arrival
+# as it stands when the file is read.
 set clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
 # Repair setup at the slow corner and hold at the fast one
-estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

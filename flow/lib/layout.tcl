@@ -84,12 +84,14 @@ proc write_clock_arrival_report {file} {
 
 # Swap SLVT cells back to their LVT twins where slack allows
 # Repair reaches for SLVT on every step, while the specification caps it at a quarter of the
-# cells. A cell whose every output keeps more than the given setup slack goes back to LVT,
-# and the setup repair that follows takes back the few that a path needs.
-proc recover_slvt {min_slack} {
+# cells. Every cell whose outputs all keep min_slack of setup slack goes back to LVT. Where the
+# share of SLVT cells is still over max_percent, the cells with the most slack go back too,
+# until it is not. The twins have the same footprint and pins, so routes stay as they are.
+proc recover_slvt {min_slack {max_percent 100}} {
+  set summary [area_summary]
+  set cells [dict get $summary cells]
+  set slvt [dict get $summary slvt_cells]
   set candidates {}
-  set swapped 0
-  set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![string match *_ASAP7_75t_SL [$master getName]] || [$master isFiller] || [$inst isDoNotTouch]} {
@@ -105,16 +107,20 @@ proc recover_slvt {min_slack} {
         set worst $slack
       }
     }
-    if {$worst eq "" || $worst < $min_slack} {
-      incr kept
-      continue
+    if {$worst ne ""} {
+      lappend candidates [list $inst [regsub {_SL$} [$master getName] {_L}] $worst]
     }
-    lappend candidates [list $inst [regsub {_SL$} [$master getName] {_L}]]
   }
-  foreach candidate $candidates {
-    lassign $candidate inst twin
+  set allowed [expr {int(floor($cells * $max_percent / 100.0))}]
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    lassign $candidate inst twin slack
+    if {$slack < $min_slack && $slvt - $swapped <= $allowed} {
+      break
+    }
     replace_cell [$inst getName] $twin
     incr swapped
   }
-  puts "recover_slvt: $swapped SLVT cells back to LVT, $kept kept with under $min_slack ps of slack"
+  puts [format "recover_slvt: %d SLVT cells back to LVT, %d of %d cells left SLVT (%.2f%%)" \
+    $swapped [expr {$slvt - $swapped}] $cells [expr {100.0 * ($slvt - $swapped) / $cells}]]
 }

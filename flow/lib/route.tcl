@@ -17,7 +17,11 @@ file mkdir $report_dir
 # Set the routing layers
 # M1 holds the cells' own pins, so signals start on M2.
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+# Derate the layers for the global router
+# M2 gives tracks to the cells' pin access and keeps the larger derate. The layers above it
+# hold few pins, and at the top they carry the lanes down the slice channels.
+set_global_routing_layer_adjustment M2 $routing_adjustment
+set_global_routing_layer_adjustment M3-$max_routing_layer $upper_routing_adjustment
 
 # Keep vias off the SRAM pin edges
 # Where an M5 track runs through an SRAM's pin column, the router drops a via onto the pin,
@@ -48,12 +52,16 @@ utl::teeStringBegin
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Repair timing on the global routes
+# The constraints are read again on the routes' parasitics, for the reset pins' bounds.
 estimate_parasitics -global_routing
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design_lvt
 repair_timing -setup
 if {[info exists slvt_recovery_slack]} {
   recover_slvt $slvt_recovery_slack
+  repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -88,6 +96,17 @@ write_corner_timing_report $report_dir/global_route_timing.rpt propagated "globa
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_routing_layer -verbose 1
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
+}
+
+# Repair timing on the extracted routes, where the hooks offer it
+if {[llength [info procs repair_routed]]} {
+  repair_routed $rcx_rules $hold_margin
+}
+
+# Hold SLVT to its share
+if {[info exists slvt_max_percent]} {
+  extract_parasitics -ext_model_file $rcx_rules
+  recover_slvt 1e9 $slvt_max_percent
 }
 
 # Check the routes without the blockages

@@ -56,3 +56,10 @@ proc read_kit {corner} {
   }
   read_liberty $sram_lib
 }
+
+# Tool hooks
+# The make include names a file of procs that wrap a tool's own commands. A step that
+# finds no such proc goes on without it.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
