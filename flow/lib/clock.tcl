@@ -101,7 +101,8 @@ if {[llength $sram_clock_iterms] > 0} {
     }
     set name sram_clock_buffer_$group
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    # Give the net a name of its own, since a netlist reader refuses a cell and a net of one name.
+    set output [odb::dbNet_create $block "${name}_out"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $output
