@@ -83,4 +83,4 @@ The plan expects about 37,000 cells a slice. A slice is four banks and about 2,3
      - met, 0 ps to spare
      - proved
 
-The slice is 2% above the plan's 37,000. The top's own cells are 9% above its planned 70,000 and well inside the 1.5 times that a synthesized netlist may hold, because the crossbar, the allocator, the windows and the lane and spine registers all grew with the 96 lanes. The estimated slack is gatesyn's estimate of the layout at a synthesis derate of 1.10, so near-zero figures mean that synthesis traded the rest for area, not that the paths are marginal. The plain timing report of the same netlists, with ideal clocks and no layout buffering, shows -75.6 ps (slice, a lane input into the FIFO through an unbuffered net of 31 loads) and -174.1 ps (top).
+The slice is 2% above the plan's 37,000. The top's own cells are 9% above its planned 70,000 and well inside the 1.5 times that a synthesized netlist may hold, because the crossbar, the allocator, the windows and the lane and spine registers all grew with the 96 lanes. The estimated slack is the synthesis tool's estimate of the layout at a synthesis derate of 1.10, so near-zero figures mean that synthesis traded the rest for area, not that the paths are marginal. The plain timing report of the same netlists, with ideal clocks and no layout buffering, shows -75.6 ps (slice, a lane input into the FIFO through an unbuffered net of 31 loads) and -174.1 ps (top).
