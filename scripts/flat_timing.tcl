@@ -140,7 +140,21 @@ if {[llength $loaded] > $annotation_limit} {
 }
 
 # Read the mode's constraints with the clock tree in place
+# Port budgets count from the mean clock arrival at the level's registers. At the top level the
+# slices are blocks, so only the top's own registers count there. Flat, the slices' registers
+# would outnumber them and move the reference about 50 ps earlier, so they are left out of
+# all_registers while the constraints are read.
 set clock_tree_built 1
+rename all_registers all_registers_of_all_levels
+proc all_registers {args} {
+  set kept {}
+  foreach object [all_registers_of_all_levels {*}$args] {
+    if {![string match u_slice_* [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 read_step [list read_sdc $sdc]
 if {[info exists extra_sdc]} {
   puts "flat: reading the extra constraints $extra_sdc"
@@ -173,13 +187,14 @@ set unconstrained 0
 regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> unconstrained
 
 # Name the register that each clock's port budgets count from
-# In flat timing the slices' registers count towards the mean arrival, which the top alone leaves out.
 set references {}
 foreach clock [all_clocks] {
   set words [at_mean_arrival [get_full_name $clock]]
   set reference [expr {[llength $words] == 4 ? [get_full_name [lindex $words 3]] : "none"}]
   lappend references [get_full_name $clock] $reference
 }
+rename all_registers {}
+rename all_registers_of_all_levels all_registers
 
 # Write the summary
 proc figure {command} {
