@@ -236,8 +236,9 @@ gate: final-checks
 	python3 scripts/flow_gate.py
 
 # Function checks of the sign-off command on the RTL and testbench
-# The top's design holds the slice's RTL too, so its mutants are drawn over every module.
-FUNCTION_CHECKS_top ?= lock,design,bench,mutants,goals
+# The top's design holds the slice's RTL too, so its mutants and coverage span every module.
+# Coverage runs from RTL freeze on.
+FUNCTION_CHECKS_top ?= lock,design,bench,mutants,goals,coverage
 FUNCTION_CHECKS_slice ?= lock,design,bench
 $(LEVELS:%=function-%): function-%:
 	$(SIGNOFF) run signoff/$(design).toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$(design).function
