@@ -63,3 +63,10 @@ proc read_kit {corner} {
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+
+# Effort
+# The top met setup only at the higher effort (-10 ps at normal, +8.7 ps at high), for about
+# three times the run time. The slice is built the same way.
+if {[llength [info procs set_pnr_effort]]} {
+  set_pnr_effort high
+}
