@@ -314,8 +314,10 @@ proc check_keepouts {macros halo} {
 }
 
 # Trace a net back through buffers and inverters to the port that drives it
+# The depth bound only stops a loop. Timing repair at the top strings up to 19 buffers on a
+# long scan_en branch, so it is well above that.
 proc driving_port {net} {
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]

@@ -31,7 +31,11 @@ foreach net {Power Ground} {
 }
 file mkdir $report_dir
 file delete $picture
-save_image -width 5000 -display_option {{Misc/Scale bar} true} {*}$options $picture
+set width 5000
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width -display_option {{Misc/Scale bar} true} {*}$options $picture
 if {![file exists $picture]} {
   error "picture: $picture was not written"
 }
