@@ -9,7 +9,7 @@ A second set of five cases, S1 to S5, was found later by reading the plan and th
 
 Case T1 came from trial synthesis at four banks, not from a read, and its record is the runs record *Trial synthesis and the bank count*. It set the bank count to six, and the rows whose figures depend on the bank count now give them for six banks. The sizes that follow from the bank count were derived again in *Provins-CCE specification*, section Sizes and margins, and have not yet been read again.
 
-Trial synthesis at four banks is the only covering run recorded so far. A later change to the architecture is reviewed in the same way and added to this table.
+The last column names the run or bench test that covers each row, and the runs are recorded in runs/. A later change to the architecture is reviewed in the same way and added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ Trial synthesis at four banks is the only covering run recorded so far. A later 
      - The first allocator, two passes with bank and slice limits followed by the lane select, needs about 2 ns at the slow corner (1.6 ns in SLVT) against about 650 ps.
      - high
      - Two lanes per bank and one pass, in which each port requests its head and one fallback and each bank grants two, heads first, within its credits. The grants are registered and the crossbar select runs in the next cycle. A queueing model at four banks a slice accepts 15.91 records a cycle against the goal of 15.84.
-     - ``workload``, passes (testbench of commit 6096bdd), 15.978 records a cycle; placed timing in run place-6bank, where the allocator loop is not among the failing paths
+     - ``workload``, passes (testbench of commit 6096bdd), 15.978 records a cycle; routed timing in run route-3, where the allocator loop meets setup at SS after its credit counters were among the last paths to close (-23.5 ps in trial E of that record)
    * - R3
      - After a core reset alone, marks are accepted about 135 cycles after release, but the configuration is sent again only by about cycle 340. A 4-cycle ``rst_n`` pulse is missed by the APB side 70% of the time, and then nothing is sent at all.
      - high
