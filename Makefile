@@ -54,7 +54,7 @@ place: $(LEVELS:%=place-%)
 clock: $(LEVELS:%=clock-%)
 views: views-slice
 pictures: $(LEVELS:%=picture-%)
-checks: $(LEVELS:%=check-%)
+checks: $(LEVELS:%=check-%) power-sources
 early: $(LEVELS:%=early-%)
 
 kit:
@@ -178,6 +178,11 @@ $(LEVELS:%=picture-%): picture-%: place-%
 	  --out build/$(design)/reports/$(design).png \
 	  --log build/$(design)/logs/picture.log \
 	  -- env LEVEL=$(design) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash scripts/picture.tcl
+
+# The top's sign-off configuration holds a copy of the bump list that its floorplan writes
+.PHONY: power-sources
+power-sources: floorplan-top
+	cmp signoff/cce_top.power.toml build/cce_top/reports/power_sources.toml
 
 $(LEVELS:%=check-%): check-%: place-%
 	@$(STAGE) check-$* \

@@ -65,3 +65,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "unread_input"
 names = ["cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "the configuration bus carries 32-bit APB words, and the widest field that a slice keeps has 20 bits (Provins-CCE interface, register map)"
+
+# Power at the workload's activity, with the 2 mW that the specification counts for each SRAM
+[power]
+mode = "func"
+macro_mw.fakeregfile_128x64 = 2.0
