@@ -56,6 +56,8 @@ proc latest_mean_arrival {clock} {
 
 input_budget clk 0.50 [get_ports rst_n]
 input_budget pclk 0.50 [get_ports presetn]
+
+# Bound each asynchronous reset pin to one period past the mean clock arrival, with no hold check
 set_max_delay [expr {$period(clk) + [latest_mean_arrival clk]}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {$period(pclk) + [latest_mean_arrival pclk]}] -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
