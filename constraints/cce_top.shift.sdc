@@ -18,9 +18,17 @@ input_budget pclk 0.50 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* ap
 output_budget pclk 0.50 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # Every other port at half the core period
-input_budget clk 0.50 [get_ports {mark_valid* mark_data* rate_ready* scan_en scan_in*}]
-output_budget clk 0.50 [get_ports {mark_ready* rate_valid* rate_data* scan_out*}]
-
-# Chain 114 shifts the pclk flops, so its ports are budgeted on pclk.
-input_budget pclk 0.50 [get_ports {scan_in[114]}]
-output_budget pclk 0.50 [get_ports {scan_out[114]}]
+# The last chain shifts the pclk flops and the others the clk flops, so each chain's ports are
+# budgeted on its own clock. A port keeps a single budget, because a second input delay with a
+# reference pin cannot replace the first.
+set pclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+input_budget clk 0.50 [get_ports [concat {mark_valid* mark_data* rate_ready* scan_en} $clk_scan_in]]
+output_budget clk 0.50 [get_ports [concat {mark_ready* rate_valid* rate_data*} $clk_scan_out]]
+input_budget pclk 0.50 [get_ports "scan_in\[$pclk_chain\]"]
+output_budget pclk 0.50 [get_ports "scan_out\[$pclk_chain\]"]
