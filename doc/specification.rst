@@ -475,7 +475,7 @@ The width and the height follow from the top. With a slice of W x H and the othe
 
 The cell count is an estimate until the synthesis at six banks, and the outline is then set again so that utilization is 62% at RTL freeze. Every 1,000 cells more than the estimate add about 0.19 x 1,000 / 0.62 = 306 um2, 2.1 um of height at 146 um.
 
-At RTL freeze the slice's core is 145.746 um x 118.80 um, and the die adds a margin of 1.08 um on every side for the pins and the abstract's blockages, which gives an outline of 147.906 um x 120.96 um. The placed slice of run route-3 (*Routing both levels to timing closure*) fills 62.3% of the core with 41,264 cells (7,330 um2), the taps and the SRAMs, which is 60.3% of the outline. Routed, with clock tree and hold buffers, the cells fill 68.2% of the core.
+After the first full pass to GDS the slice's core is 145.746 um x 118.80 um, and the die adds a margin of 1.08 um on every side for the pins and the abstract's blockages, which gives an outline of 147.906 um x 120.96 um. The placed slice of run route-3 (*Routing both levels to timing closure*) fills 62.3% of the core with 41,264 cells (7,330 um2), the taps and the SRAMs, which is 60.3% of the outline. Routed, with clock tree and hold buffers, the cells fill 68.2% of the core.
 
 Top outline
 ~~~~~~~~~~~
@@ -499,7 +499,7 @@ Top outline
      - 710 x 356
      - 252,760 um2, of which the slices take 140,160 um2 (55%)
 
-The top follows the slice. At a slice height of 120 um the aspect stays within 2 +/- 0.05 for slice widths from 142 to 150 um, and every 1 um of slice height adds 2 um to the height of the top. With the slice outline at RTL freeze, and the slices snapped to the 0.048 um track grid so that the channels round down to 11.98 um, the top is 717.552 um x 358.02 um (2.004:1). The west column holds about 60,600 cells (crossbar, hash, windows, allocator and port registers). At 0.17 um2 a cell, which is the synthesized average of the top (8,094 um2 for 52,967 cells) with its scan flops added, that is about 10,300 um2, or 48% of its 21,360 um2.
+The top follows the slice. At a slice height of 120 um the aspect stays within 2 +/- 0.05 for slice widths from 142 to 150 um, and every 1 um of slice height adds 2 um to the height of the top. With that slice outline, and the slices snapped to the 0.048 um track grid so that the channels round down to 11.98 um, the top is 717.552 um x 358.02 um (2.004:1). The west column holds about 60,600 cells (crossbar, hash, windows, allocator and port registers). At 0.17 um2 a cell, which is the synthesized average of the top (8,094 um2 for 52,967 cells) with its scan flops added, that is about 10,300 um2, or 48% of its 21,360 um2.
 
 Cells
 ~~~~~

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each run that decided something has a record on this page's list. Figures are at SS, 0.63 V, 100 C with 5% OCV, ideal clocks before the clock tree. Timing that rests on the SRAM's typical-only view is an estimate.
+Each run that decided something has a record on this page's list. Setup figures are at SS, 0.63 V, 100 C with 5% OCV and hold figures at FF. Placed rows use ideal clocks, and routed rows propagated clocks and extracted parasitics. Timing that rests on the SRAM's typical-only view is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +128,74 @@ Each run that decided something has a record on this page's list. Figures are at
      - 128,388
      - 708.91 x 353.70
 
+   * - route-1
+     - 8c83511 and the flow changes listed in its record
+     - top
+     - routed, filled
+     - -87.07
+     - -30,825
+     - -1.92
+     - 2,970 tracks
+     - 0
+     - 128,155
+     - 717.55 x 358.02
+   * - route-2
+     - 76307b5
+     - slice / top
+     - routed, filled
+     - 0 (+14.7) / -10.01
+     - 0 / -14.1
+     - +14.0 / +6.4
+     - 26 / 64 tracks
+     - 0 / 0
+     - 52,743 / 128,849
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - route-3
+     - 7681889
+     - slice / top
+     - routed, filled, GDS and views
+     - 0 (+16.5) / 0 (+8.7)
+     - 0 / 0
+     - +14.0 / +7.2
+     - 1 / 55 tracks
+     - 0 / 0
+     - 52,638 / 131,639
+     - 147.91 x 120.96 / 717.55 x 358.02
+
+   * - ci-7
+     - eb6f829
+     - slice / top (4 threads, clean clone)
+     - routed, filled, all CI checks pass
+     - 0 (+16.5) / 0 (+8.7)
+     - 0 / 0
+     - +14.0 / +7.2
+     - 1 / 55 tracks
+     - 0 / 0
+     - 52,638 / 131,639
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-slice-3
+     - a6b2e6c
+     - slice
+     - full sign-off run (FAIL, 26 passed, gatesim failed)
+     - +9.9 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 1 track
+     - 0 router, 0 DRC
+     - 52,638
+     - 147.91 x 120.96
+   * - signoff-top-1
+     - dbb283f, eb6f829
+     - top
+     - full sign-off run, timing checks again on eb6f829
+     - +2.0 (sign-off reports)
+     - 0
+     - +7.0 (sign-off reports)
+     - 55 tracks
+     - 0 router; DRC not finished
+     - 131,639
+     - 717.55 x 358.02
+
 Records
 -------
 
@@ -140,3 +208,7 @@ Records
 - Four-state reset run and scan shift run
 - First routing of the top
 - First full sign-off of the slice
+- Routing both levels to timing closure
+- Routed-level checks, flow gate and flat timing
+- CI with both levels routed
+- Full sign-off of both levels
