@@ -73,11 +73,20 @@ set global_log [utl::teeStringEnd]
 if {![regexp {GRT-0096} $global_log]} {
   error "route: no congestion report in the global router's output"
 }
-# Both the first route's rounds and the incremental rerouting report what they left, so the
-# last figure stands.
-set overflow_tracks 0
-foreach {line tracks} [regexp -all -inline -line {(?:Overflow:|exceed the adjusted capacity by) ([0-9]+) tracks} $global_log] {
-  set overflow_tracks $tracks
+# The log is read in order and the last figure stands. The first route's rounds print what
+# each left, but a round that leaves nothing prints no line, so its congestion table's total
+# follows them. The incremental rerouting prints only what it leaves over. No figure at all
+# fails the stage.
+set overflow_tracks ""
+foreach line [split $global_log "\n"] {
+  if {[regexp {(?:Overflow:|exceed the adjusted capacity by) ([0-9]+) tracks} $line -> tracks]} {
+    set overflow_tracks $tracks
+  } elseif {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $line -> tracks]} {
+    set overflow_tracks $tracks
+  }
+}
+if {$overflow_tracks eq ""} {
+  error "route: no overflow figure in the global router's output"
 }
 set channel [open $report_dir/global_route_overflow.rpt w]
 puts $channel "overflow_tracks $overflow_tracks"
