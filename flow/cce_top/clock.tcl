@@ -15,4 +15,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_max_skew 35
 set hold_margin 0
 
+# Price of speed
+# The top has about five times its cells' area free. At the repairs' default price of area,
+# setup repair on the global routes stopped at -9.7 ps with room left, and the routed top
+# ended at -1.5 ps. Letting the repairs spend up to 10% of area for 1% of the period took it
+# to +21.3 ps (run route-4, with the margins of the route stage).
+set repair_area_price 10
+
 source flow/lib/clock.tcl

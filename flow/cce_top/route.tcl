@@ -16,4 +16,18 @@ set slvt_recovery_slack 25
 # specification's quarter at the end, from the cells with the most slack.
 set slvt_max_percent 24.5
 
+# Price of speed
+# The top has about five times its cells' area free. At the repairs' default price of area,
+# setup repair on the global routes stopped at -9.7 ps with room left, and the routed top
+# ended at -1.5 ps. Letting the repairs spend up to 10% of area for 1% of the period took it
+# to +21.3 ps (run route-4, with the margins of the route stage).
+set repair_area_price 10
+
+# Setup margins
+# The sign-off command extracts its own parasitics and read the top's setup 6.7 ps worse
+# than the flow's final timing (route-3: +8.7 ps in the flow, +2.0 ps in signoff-top-2).
+# Repair on the global routes aims 10 ps past zero and repair on the extracted routes 15 ps.
+set global_route_setup_margin 10
+set routed_setup_margin 15
+
 source flow/lib/route.tcl

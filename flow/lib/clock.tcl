@@ -6,6 +6,10 @@ source flow/lib/layout.tcl
 
 # Read the placement
 read_db $level_dir/place.odb
+# Price of speed, where the level sets one and the hooks offer it
+if {[info exists repair_area_price] && [llength [info procs set_area_price]]} {
+  set_area_price $repair_area_price
+}
 read_repair_corners
 read_sdc $sdc_func
 set_dont_use $dont_use

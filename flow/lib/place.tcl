@@ -6,6 +6,10 @@ source flow/lib/scan.tcl
 
 # Read the floorplan
 read_db $level_dir/floorplan.odb
+# Price of speed, where the level sets one and the hooks offer it
+if {[info exists repair_area_price] && [llength [info procs set_area_price]]} {
+  set_area_price $repair_area_price
+}
 foreach lib [concat [corner_libs $slow_corner] $sram_lib $block_libs] {
   read_liberty $lib
 }

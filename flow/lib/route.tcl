@@ -6,6 +6,10 @@ source flow/lib/layout.tcl
 
 # Read the clock tree
 read_db $level_dir/cts.odb
+# Price of speed, where the level sets one and the hooks offer it
+if {[info exists repair_area_price] && [llength [info procs set_area_price]]} {
+  set_area_price $repair_area_price
+}
 read_repair_corners
 set clock_tree_built 1
 read_sdc $sdc_func
@@ -58,7 +62,10 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_design_lvt
-repair_timing -setup
+if {![info exists global_route_setup_margin]} {
+  set global_route_setup_margin 0
+}
+repair_timing -setup -setup_margin $global_route_setup_margin
 if {[info exists slvt_recovery_slack]} {
   recover_slvt $slvt_recovery_slack
   repair_timing -setup
@@ -108,8 +115,11 @@ foreach obstruction $keepouts {
 }
 
 # Repair timing on the extracted routes, where the hooks offer it
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin 0
+}
 if {[llength [info procs repair_routed]]} {
-  repair_routed $rcx_rules $hold_margin
+  repair_routed $rcx_rules $hold_margin $routed_setup_margin
 }
 
 # Hold SLVT to its share
