@@ -7,6 +7,13 @@ set routing_adjustment 0.25
 set upper_routing_adjustment 0.10
 set hold_margin 5
 
+# Scan enable tree
+# The functional constraints hold scan_en, so repair gives its tree no slew. In route-4 a
+# BUFx2 drove 39 scan enables at 348 ps in sign-off, over the 320 ps limit. Its buffers are
+# upsized until each net has 12% of the limit in hand.
+set held_tree_ports {scan_en}
+set held_tree_slew 280
+
 # Setup repair on the global routes took the SLVT share from 17% to 26%, and many of those
 # cells sit on paths with slack to spare. After that repair, every SLVT cell that keeps 25 ps
 # or more goes back to LVT. Detailed routing has given back 20 to 40 ps on these paths.

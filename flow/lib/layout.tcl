@@ -124,3 +124,60 @@ proc recover_slvt {min_slack {max_percent 100}} {
   puts [format "recover_slvt: %d SLVT cells back to LVT, %d of %d cells left SLVT (%.2f%%)" \
     $swapped [expr {$slvt - $swapped}] $cells [expr {100.0 * ($slvt - $swapped) / $cells}]]
 }
+
+# Upsize the buffers behind a held port
+# The timer gives the nets behind a case-analysis constant no slew, so repair passes over the
+# scan_en tree, which sign-off times in both modes. With the port freed, each buffer of its
+# tree whose net sees more than target_ps is upsized until the net meets it.
+proc size_held_tree {port_name target_ps} {
+  set ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set port [get_ports $port_name]
+  unset_case_analysis $port
+
+  # Walk the tree through its buffers
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set drivers [dict create]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+        dict set drivers [$output getName] $inst
+      }
+    }
+  }
+
+  # Upsize each slow net's driver
+  set sized 0
+  set worst_left 0.0
+  dict for {net_name inst} $drivers {
+    set net [get_nets -quiet [string map {\\ \\\\ [ \\[ ] \\]} $net_name]]
+    if {$net eq ""} {
+      error "size_held_tree: net $net_name of the $port_name tree not found by the timer"
+    }
+    while 1 {
+      set worst 0.0
+      foreach pin [get_pins -of_objects $net] {
+        foreach property {slew_max_rise slew_max_fall} {
+          set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+      }
+      set step [lsearch $ladder [[$inst getMaster] getName]]
+      if {$worst <= $target_ps || $step < 0 || $step == [llength $ladder] - 1} {
+        break
+      }
+      replace_cell [$inst getName] [lindex $ladder [expr {$step + 1}]]
+      incr sized
+    }
+    set worst_left [expr {max($worst_left, $worst)}]
+  }
+  set_case_analysis 0 $port
+  puts [format "size_held_tree: %d buffers in the %s tree, %d size steps, worst slew %.1f ps" \
+    [dict size $drivers] $port_name $sized $worst_left]
+}

@@ -71,6 +71,11 @@ if {[info exists slvt_recovery_slack]} {
   repair_timing -setup
 }
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists held_tree_ports]} {
+  foreach port $held_tree_ports {
+    size_held_tree $port $held_tree_slew
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
