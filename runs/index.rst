@@ -239,6 +239,61 @@ Each run that decided something has a record on this page's list. Setup figures 
      - not run
      - 131,639
      - 717.55 x 358.02
+   * - route-4
+     - c5b44e2
+     - slice / top
+     - routed, filled, GDS and views (make final-checks gds-top eq-final views)
+     - 0 (+16.3) / 0 (+19.4)
+     - 0 / 0
+     - +14.0 / +5.7
+     - 0 / 63 tracks
+     - 0 / 0
+     - 52,029 / 134,388
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-slice-4
+     - 19d5b92
+     - slice
+     - full sign-off run on the layout of route-4: SIGNOFF PASS, 27 checks pass
+     - +11.4 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,029
+     - 147.91 x 120.96
+   * - signoff-top-3
+     - c5b44e2
+     - top
+     - full sign-off run, stopped by the machine running out of memory during DRC (every check before it passed; DRC failed only on a stale pending row)
+     - not reached
+     - not reached
+     - not reached
+     - 63 tracks
+     - 0 router; DRC stopped
+     - 134,388
+     - 717.55 x 358.02
+   * - signoff-top-4
+     - 2bbf19b
+     - top
+     - full sign-off run, cut off by a restart of the machine after mutants
+     - not reached
+     - not reached
+     - not reached
+     - 63 tracks
+     - not reached
+     - 134,388
+     - 717.55 x 358.02
+   * - ci-9
+     - 4b9080f
+     - slice / top (4 threads, clean clone)
+     - routed, filled, all CI checks pass in 52 minutes
+     - 0 (+16.3) / 0 (+19.4)
+     - 0 / 0
+     - +14.0 / +5.7
+     - 0 / 63 tracks
+     - 0 / 0
+     - 52,029 / 134,388
+     - 147.91 x 120.96 / 717.55 x 358.02
 
 Records
 -------
@@ -257,3 +312,4 @@ Records
 - CI with both levels routed
 - Full sign-off of both levels
 - Gate-level start-up, the top's drop analysis and the second top sign-off
+- SRAM via landings, the overflow figure and the top's setup margins

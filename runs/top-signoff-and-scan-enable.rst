@@ -1,0 +1,65 @@
+Top sign-off of route-4 and the scan enable tree
+================================================
+
+This record covers the full sign-off runs of the top on the layout of route-4 (*SRAM via landings, the overflow figure and the top's setup margins*), the electrical fault that they found in the scan enable tree, and the rebuilt top (route-5).
+
+Runs on route-4
+---------------
+
+Run signoff-top-3 (commit c5b44e2, 10 jobs) passed lock, size, structure, design, equivalence, bench, coverage, gatesim (24 of 24), crossings, rtl, mutants, placement and grid. Its DRC check drew 519 of the die's 2,592 windows and found only markers of the rule classes that stock blocks break, with no M4.W.3 left. It failed because ``signoff/pending`` still listed the M4.W.3 row, which was then removed (commit 2bbf19b). The run was then stopped by the machine running out of memory, when a second sign-off run and CI had started beside it. Run signoff-top-4 (commit 2bbf19b) was cut off by a restart of the machine after its mutant check.
+
+Run signoff-top-5 (commit 4b9080f, 8 jobs, ``--record``) was started on a rebuild of route-4 from the committed files, whose top gave the same final timing as route-4 (+19.40 ps setup, +5.71 ps hold). Every check that it reached passed except one:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3700 s
+           note: the deck ran on 519 of the die's 2592 windows; --seed draws others
+   FAIL  electrical   11 of 13 items passed, 4075 s
+           fail slew/func/SS: 40 pins over; worst u_ingress.lane_data[1561]$_DFF_P_/SE 0.3479 ns (at most 0.32), load_slew110243/A 0.3479 ns (at most 0.32)
+           fail slew/shift/SS: 40 pins over; worst u_ingress.lane_data[1561]$_DFF_P_/SE 0.3479 ns (at most 0.32), load_slew110243/A 0.3479 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 4080 s
+   PASS  corners      11 of 11 items passed, 4080 s
+   PASS  grid         7 of 7 items passed, 4294 s
+
+The checks before DRC were lock, size, design, structure, equivalence, bench, coverage, placement, rtl, gatesim, mutants, power and crossings, and all passed. The run was stopped after grid, during the audit of the shift constraints, once the fault below was found and fixed, so its LVS, drop and constraint checks were not reached.
+
+The scan enable tree's slew
+---------------------------
+
+The 40 pins are one net: ``rebuffer2699``, a BUFx2 left in the scan_en tree by repair at placement, drove 39 scan enables (47 to 57 fF). The flow's timer read 50 ps there, because the functional constraints hold scan_en at 0 and the timer gives nets behind a case-analysis constant no slew. With scan_en freed, it read 357 ps on the same database and parasitics, close to sign-off's 348 ps, which times those nets in both modes. So no repair in the flow had seen the net.
+
+A first try freed scan_en for every repair of slew and load. On the slice, whose repair then found nothing to do, that still changed the layout, and on the top a second repair of slew and load after timing repair inserted 6,176 buffers and ended 32.6 ps short of setup. It was dropped.
+
+The route stage now frees each port that a level lists (``held_tree_ports``, scan_en at the top), walks its buffer tree, and upsizes each buffer whose net sees more than the level's target (``held_tree_slew``, 280 ps, 12% inside the limit), before detailed placement and detailed routing. On route-4's routed database it made 8 size steps, with the worst tree slew at 278.7 ps. The slice lists no port, and its layout is unchanged (the same DEF as route-4).
+
+Route-5
+-------
+
+Route-5 (commit f18fcbb) rebuilt the top with the step above. The slice is that of route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route-4
+     - Route-5
+   * - Setup at SS, flow's final timing
+     - +19.4 ps
+     - +15.9 ps
+   * - Hold at FF
+     - +5.7 ps
+     - +5.2 ps
+   * - Scan enable tree, worst slew with scan_en freed
+     - 357 ps
+     - 278 ps (9 size steps)
+   * - Global route overflow
+     - 63 tracks
+     - 80 tracks
+   * - Router violations
+     - 0
+     - 0
+   * - Cells, SLVT share, utilization
+     - 134,388, 24.50%, 62.8%
+     - 134,389, 24.50%, 62.8%
+
+The overflow lies in the same places as in route-4 (the gcell columns at x = 59.3 um and in the spine from x = 229 to 243 um), and the pending row gives route-5's figure.
