@@ -953,6 +953,57 @@ module cce_tb;
     wait_events(group, model.groups[group].events + 1, 6000);
   endtask
 
+  function bit quiet_and_idle(logic [GROUP_BITS-1:0] group);
+    return !reserved[group] && model.groups[group].events > 0 && model.groups[group].cands.size() == 1 &&
+           model.groups[group].cands[0].state.b.quiet && model.groups[group].pending() == 0;
+  endfunction
+
+  // A mark for a group one or two steps ahead of the scan, and one for another group of the bank right behind it.
+  // The scan steps that follow issue back to back, and the one of the marked group, whose visit sends an update, must
+  // wait until the mark has left W. The aim sweeps ten cycles, as the bank's own queue may have delayed the last update.
+  task automatic pair_agent(int bank, int attempts);
+    logic [GROUP_BITS-1:0] group;
+    logic [GROUP_BITS-1:0] other;
+    logic [GROUP_BITS-1:0] candidate;
+    longint aim;
+    int slice;
+    int shift;
+    int events;
+    bit found;
+    slice = bank / BANKS_PER_SLICE;
+    for (int a = 0; a < attempts; a++) begin
+      shift = a % 10 - 3;
+
+      // Pick the quiet group whose visit comes first after the aim is still ahead
+      found = 1'b0;
+      for (int i = 0; i < GROUPS_PER_BANK; i++) begin
+        candidate = make_group(slice, bank % BANKS_PER_SLICE, i);
+        other = make_group(slice, bank % BANKS_PER_SLICE, (i + GROUPS_PER_BANK / 2) % GROUPS_PER_BANK);
+        if (!quiet_and_idle(candidate) || reserved[other] || next_due(candidate) - 16 - shift < cycle + 4)
+          continue;
+        if (!found || next_due(candidate) < next_due(group)) begin
+          group = candidate;
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        wait_cycles(20);
+        continue;
+      end
+      other = make_group(slice, bank % BANKS_PER_SLICE, (index_of(group) + GROUPS_PER_BANK / 2) % GROUPS_PER_BANK);
+      reserved[group] = 1'b1;
+      reserved[other] = 1'b1;
+      events = model.groups[group].events;
+      aim = next_due(group) - 16 - shift;
+      void'(offer(bank % MARK_PORTS, group, BYTES_BITS'(urand(1, 255)), QUEUE_BITS'(urand(0, 255)), aim));
+      void'(offer(bank % MARK_PORTS, other, BYTES_BITS'(urand(1, 255)), QUEUE_BITS'(urand(0, 255)), aim));
+      wait_events(group, events + 1, int'(aim - cycle) + 400);
+      wait_cycles(20);
+      reserved[group] = 1'b0;
+      reserved[other] = 1'b0;
+    end
+  endtask
+
   task automatic test_collide();
     int finished;
     watchdog_limit = 40000;
@@ -967,6 +1018,24 @@ module cce_tb;
         automatic int agent = a;
         begin
           collide_agent(agent, agent % 7 == 0);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < BANKS)
+      @(negedge clk);
+    drain();
+    check(model.final_check(cycle));
+
+    // Mark pairs that make the scan issue back to back into a group still in the pipeline
+    phase("mark pairs just ahead of a scan visit that sends an update, in every bank");
+    ready_percent = 100;
+    finished = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      fork
+        automatic int bank = b;
+        begin
+          pair_agent(bank, 20);
           finished++;
         end
       join_none

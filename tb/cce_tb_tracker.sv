@@ -10,6 +10,8 @@ package cce_tb_tracker;
   localparam int UNIFORM_LANE = 0;
   localparam int PRBS_TABLE = 1 << 16;
   localparam int MAX_CANDIDATES = 256;
+  localparam int IDLE_LATENCY = 14;
+  localparam int SCAN_BEHIND_MARK = 6;
 
   typedef struct packed {
     longint                accepted;
@@ -74,6 +76,8 @@ package cce_tb_tracker;
     longint                event_times [$];
     bit                    missing_reported;
     int                    fast_decreases;
+    bit                    prompt_fast;
+    longint                fast_seen;
     int                    kind_count [4];
     update_t               history [$];
 
@@ -103,6 +107,8 @@ package cce_tb_tracker;
       event_times.delete();
       missing_reported = 1'b0;
       fast_decreases = 0;
+      prompt_fast = 1'b0;
+      fast_seen = 0;
       foreach (kind_count[k])
         kind_count[k] = 0;
       uniform_set = 1'b0;
@@ -374,6 +380,8 @@ package cce_tb_tracker;
         fast_groups++;
       // The acceptance edge ends cycle 0, so a value seen right after edge n is in cycle n + 1
       last_latency = int'(shown - next[0].fast_mark.accepted) + 1;
+      tracker.prompt_fast = (last_latency == IDLE_LATENCY);
+      tracker.fast_seen = shown;
       fast_count++;
       latency_sum += last_latency;
       if (last_latency > latency_max)
@@ -504,16 +512,29 @@ package cce_tb_tracker;
     endfunction
 
     function string observe(update_t update, longint shown);
+      group_tracker tracker;
+      bit prompt;
+      string problem;
+      tracker = groups[update.group];
       update_count++;
-      groups[update.group].kind_count[update.kind]++;
-      groups[update.group].history.push_back(update);
-      if (groups[update.group].history.size() > 16)
-        void'(groups[update.group].history.pop_front());
+      tracker.kind_count[update.kind]++;
+      tracker.history.push_back(update);
+      if (tracker.history.size() > 16)
+        void'(tracker.history.pop_front());
+      prompt = tracker.prompt_fast;
+      tracker.prompt_fast = 1'b0;
       if (update.kind == 2'd3)
         return $sformatf("update of kind 3: %s", update_text(update));
       if (update.kind == KIND_FAST_DECREASE)
         return observe_fast(update, shown);
-      return observe_event(update, shown);
+
+      // A scan step waits at I while a mark of its group is in R to W. Behind a fast decrease that met no queue
+      // its update therefore leaves six or more cycles later, as both take the same stages from I to the port.
+      problem = observe_event(update, shown);
+      if (problem == "" && prompt && shown - tracker.fast_seen < SCAN_BEHIND_MARK)
+        problem = $sformatf("scan update of group %04h %0d cycles behind its fast decrease of latency %0d, expected %0d or more",
+                            update.group, shown - tracker.fast_seen, IDLE_LATENCY, SCAN_BEHIND_MARK);
+      return problem;
     endfunction
 
     // Fold old marks into every candidate. A quiet candidate keeps them, as its update may still come.
