@@ -723,6 +723,12 @@ module cce_tb;
     return regs;
   endfunction
 
+  // Hold the timers off for the whole run with a period of a single bit, a different bit in each run. The timers then
+  // step onto that one-bit value one visit after their reload, where an alpha or rate event must not come.
+  function int long_period(int bit_index);
+    return 1 << bit_index;
+  endfunction
+
   function logic [GROUP_BITS-1:0] random_group_in(int slice, int bank);
     logic [GROUP_BITS-1:0] group;
     group = make_group(slice, bank, urand(0, GROUPS_PER_BANK - 1));
@@ -781,7 +787,7 @@ module cce_tb;
     int latency_max;
     real latency_mean;
     watchdog_limit = 30000;
-    start_engine(config_of(3, 16'h7FFF, 0));
+    start_engine(config_of(3, long_period(13), 0));
     phase("full load on all ports");
     model.clear_figures();
     first = cycle;
@@ -861,7 +867,7 @@ module cce_tb;
     longint base;
     longint visit;
     watchdog_limit = 20000;
-    start_engine(config_of(5, 16'h7FFF, 0));
+    start_engine(config_of(5, long_period(14), 0));
     wait_cycles(300);
     model.clear_figures();
     worst = 0;
@@ -1387,7 +1393,7 @@ module cce_tb;
     longint answered;
     int streaming;
     watchdog_limit = 40000;
-    start_engine(config_of(3, 16'h7FFF, 0));
+    start_engine(config_of(3, long_period(12), 0));
 
     // Reads of groups that are being marked
     phase("group reads while the group gets marks");
@@ -1738,7 +1744,7 @@ module cce_tb;
 
   task automatic test_window();
     watchdog_limit = 20000;
-    start_engine(config_of(7, 16'h7FFF, 0));
+    start_engine(config_of(7, long_period(10), 0));
     foreach (queue_next[p])
       queue_next[p] = QUEUE_BITS'(16 * p);
     phase("runs on a crowded bank with two-mark groups in other banks, on every port");
@@ -1754,7 +1760,7 @@ module cce_tb;
     longint taken;
     watchdog_limit = 40000;
     model.read_margin = 600;
-    start_engine(config_of(3, 16'h7FFF, 0));
+    start_engine(config_of(3, long_period(11), 0));
     hot = random_group_in(3, 1);
     do
       neighbour = make_group(3, 1, urand(0, GROUPS_PER_BANK - 1));
@@ -1833,7 +1839,7 @@ module cce_tb;
 
     // Configuration to run with, RATE_AI written twice while pending
     phase("configuration and core start");
-    regs = config_of(3, 16'h7FFF, 0, 32'h0305, 32'h4444, 32'h5555, 32'h8000, 32'hC0000, 32'h0203);
+    regs = config_of(3, long_period(9), 0, 32'h0305, 32'h4444, 32'h5555, 32'h8000, 32'hC0000, 32'h0203);
     for (int i = 0; i < CFG_REGS; i++)
       write_register(i, regs[i]);
     core_regs = apb_regs;
