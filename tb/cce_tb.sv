@@ -1107,6 +1107,19 @@ module cce_tb;
       join_none
       repeat (3) @(negedge pclk);
     end
+
+    // Let RATE_HAI reach the core, keep SCAN on its way and every other register pending across the reset. After the
+    // reset the core still misses RATE_HAI and must ask for a full pass.
+    if (write_during) begin
+      write_register(CFG_RATE_HAI, apb_regs[CFG_RATE_HAI]);
+      write_register(CFG_SCAN, apb_regs[CFG_SCAN]);
+      repeat (2) @(negedge pclk);
+      fork
+        for (int i = 0; i < CFG_REGS; i++)
+          if (i != CFG_SCAN && i != CFG_RATE_HAI)
+            write_register(i, apb_regs[i]);
+      join_none
+    end
     reset_start = cycle;
     hold_core(low_cycles);
     if (low_cycles >= RESET_ACT)
