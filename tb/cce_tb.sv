@@ -14,6 +14,7 @@ module cce_tb;
   localparam int LOAD_HOT = 3;
   localparam int LOAD_OWN = 4;
   localparam int PROBES_PER_BANK = 2;
+  localparam int SLICE_SPREAD = 16;
   localparam logic [16:0] UNMAPPED [10] = '{17'h03000, 17'h03804, 17'h0FFFC, 17'h1B008, 17'h1F828, 17'h1F83C,
                                             17'h1F844, 17'h1F900, 17'h1FFFC, 17'h07FF0};
 
@@ -677,13 +678,30 @@ module cce_tb;
 
   task automatic wait_initial_round();
     longint deadline;
+    longint first;
+    longint last;
     deadline = cycle + 6 * model.round_cycles + 4000;
     while (model.first_events < VALID_GROUPS && cycle < deadline)
       @(negedge clk);
-    if (model.first_events < VALID_GROUPS)
+    if (model.first_events < VALID_GROUPS) begin
       fail($sformatf("initial round: %0d of %0d groups sent their first update", model.first_events, VALID_GROUPS));
+      return;
+    end
+    phase($sformatf("initial round: all %0d groups sent their first update", VALID_GROUPS));
+
+    // Every slice takes the configuration from one broadcast, so all start their scan in the same cycle
+    first = model.slice_start[0];
+    last = model.slice_start[0];
+    foreach (model.slice_start[s]) begin
+      if (model.slice_start[s] < first)
+        first = model.slice_start[s];
+      if (model.slice_start[s] > last)
+        last = model.slice_start[s];
+    end
+    if (last - first > SLICE_SPREAD)
+      fail($sformatf("initial round: the first scan updates of the slices left over %0d cycles", last - first));
     else
-      phase($sformatf("initial round: all %0d groups sent their first update", VALID_GROUPS));
+      phase($sformatf("initial round: the first scan updates of all slices left within %0d cycles", last - first));
   endtask
 
   task automatic start_engine(cfg_regs_t regs);

@@ -198,6 +198,7 @@ package cce_tb_tracker;
     int           event_count;
     int           first_events;
     int           fast_groups;
+    longint       slice_start [SLICES];
 
     function new();
       for (int g = 0; g < GROUPS; g++)
@@ -241,6 +242,8 @@ package cce_tb_tracker;
       active_list.delete();
       first_events = 0;
       fast_groups = 0;
+      foreach (slice_start[s])
+        slice_start[s] = 0;
     endfunction
 
     function void set_cfg(cfg_t config_in_force);
@@ -492,8 +495,11 @@ package cce_tb_tracker;
       tracker.reload = int'(15'(cfg.rate_period + (prbs & cfg.dither)));
       tracker.next_round += tracker.reload + 1;
       event_count++;
-      if (tracker.events == 1)
+      if (tracker.events == 1) begin
         first_events++;
+        if (slice_start[slice_of(update.group)] == 0 || shown < slice_start[slice_of(update.group)])
+          slice_start[slice_of(update.group)] = shown;
+      end
       if (next.size() == 0) begin
         if (!sample_set)
           return $sformatf("scan update mismatch: got %s, model has no candidate; %s", update_text(update),
