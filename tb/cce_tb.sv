@@ -1775,7 +1775,7 @@ module cce_tb;
 
   task automatic test_window();
     watchdog_limit = 20000;
-    start_engine(config_of(7, long_period(10), 0));
+    start_engine(config_of(7, 16'h7FFF, 0));
     foreach (queue_next[p])
       queue_next[p] = QUEUE_BITS'(16 * p);
     phase("runs on a crowded bank with two-mark groups in other banks, on every port");
