@@ -998,7 +998,7 @@ module cce_tb;
     for (int a = 0; a < attempts; a++) begin
       shift = a % 10 - 3;
 
-      // Pick the quiet group whose visit comes first after the aim is still ahead
+      // Pick the quiet group of the bank whose next visit the aim can still reach first
       found = 1'b0;
       for (int i = 0; i < GROUPS_PER_BANK; i++) begin
         candidate = make_group(slice, bank % BANKS_PER_SLICE, i);
@@ -1213,7 +1213,7 @@ module cce_tb;
     wait_events(walked[0], 2, 4000);
     void'(offer(9, walked[0], 16'h0800, 8'h66, cycle + 4));
     wait_cycles(200);
-    phase("core reset in mid-traffic, with a register written and a group read during it");
+    phase("core reset in mid-traffic after RATE_HAI, with registers written and a group read during it");
     core_reset_cycle(600, 1'b1, 1'b0);
     phase("rate walks after the reset");
     walks(8, 4000);
