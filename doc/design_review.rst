@@ -64,7 +64,7 @@ The last column names the run or bench test that covers each row, and the runs a
      - The top came to 1.85:1 and not 2:1, the figures of the slice itself gave 57% and not 62%, and the rate pins and the output arbiter fell on the SRAMs of the east bank.
      - medium
      - At six banks the slice is 146 x 120 um and the top 710 x 356 um (1.99:1) with a spine of 84 um, and the rate pins and the arbiter lie below the SRAM band. On the estimates the slice gives 62.2%, and both outlines are set again from the synthesis at six banks.
-     - floorplan check at 6 banks, passes (run place-6bank), and again at the outlines of run route-3 (slice 147.906 x 120.96 um, top 717.552 x 358.02 um, 2.004:1)
+     - floorplan check at 6 banks, passes (run place-6bank), and again at the outlines of runs route-3 to route-5 (slice 147.906 x 120.96 um, top 717.552 x 358.02 um, 2.004:1)
    * - R10
      - Lane, spine and output registers, repeaters and the allocator bring the top to about 54,000 cells, not 35,000.
      - low
@@ -89,7 +89,7 @@ The last column names the run or bench test that covers each row, and the runs a
      - SRAM inputs need about 40 ps more hold at FF than a flop gives, 960 to 1,730 hold buffers a slice at six banks. The spine needs about 2,600 wires at its west end.
      - note
      - One hold buffer a pin or an early SRAM clock. The spine is widened to 84 um, where the wires take about half of its tracks.
-     - hold at FF in the sign-off timing of the routed slice (+12.8 ps, run signoff-slice-3) and in the flow's timing of the routed top (+7.2 ps, run route-3); global-route overflow of the slice (1 track) and of the top (55 tracks), both listed as misses (run route-3)
+     - hold at FF in the sign-off timing of the routed slice (+13.3 ps, run signoff-slice-4) and of the routed top (+6.0 ps, run signoff-top-6); global-route overflow of the slice none (run route-4), of the top 80 tracks, a listed miss (run route-5)
    * - S1
      - The scan set ``quiet`` at every end of a period. A group marked continuously, with alpha at 1.0 and rate 400, gets the timer decrease to 200 at the end of the period, and the next mark finds it quiet and cuts it to 100, in every period. A model written from the same rule agrees, so no test fails.
      - high

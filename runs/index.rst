@@ -294,6 +294,72 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 / 0
      - 52,029 / 134,388
      - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-top-5
+     - 4b9080f
+     - top
+     - full sign-off run on a rebuild of route-4, stopped after grid: electrical fails on the scan enable tree's slew (348 ps, limit 320), every other check reached passes
+     - slack check passes
+     - 0
+     - +7.1 (sign-off, FF)
+     - 63 tracks
+     - 0 router, DRC passes
+     - 134,388
+     - 717.55 x 358.02
+   * - route-5
+     - f18fcbb
+     - top
+     - routed, filled, GDS, with the scan enable tree upsized (worst tree slew 278 ps)
+     - 0 (+15.9)
+     - 0
+     - +5.2
+     - 80 tracks
+     - 0
+     - 134,389
+     - 717.55 x 358.02
+   * - ci-10
+     - ba4c2d2
+     - slice / top (4 threads, clean clone)
+     - routed, filled, all CI checks pass in 40 minutes
+     - 0 (+16.3) / 0 (+15.9)
+     - 0 / 0
+     - +14.0 / +5.2
+     - 0 / 80 tracks
+     - 0 / 0
+     - 52,029 / 134,389
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - mutants-5
+     - 8a25aaa
+     - slice / top
+     - bench, coverage and mutant checks on the new testbench: all pass (top mutants 30 of 30 and 18 of 20)
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - gatesim-slice-5
+     - 8a25aaa
+     - slice
+     - gatesim alone on the new testbench: 24 of 24 pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 52,029
+     - 147.91 x 120.96
+   * - signoff-top-6
+     - ba4c2d2
+     - top
+     - full sign-off run on route-5 (8 jobs, --record): 22 checks pass, constraint audit not finished when recorded
+     - +13.5 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 80 tracks
+     - 0 router, DRC passes
+     - 134,389
+     - 717.55 x 358.02
 
 Records
 -------
@@ -313,3 +379,5 @@ Records
 - Full sign-off of both levels
 - Gate-level start-up, the top's drop analysis and the second top sign-off
 - SRAM via landings, the overflow figure and the top's setup margins
+- Top sign-off of route-4 and the scan enable tree
+- Tests for the surviving mutants

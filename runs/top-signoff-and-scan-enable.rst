@@ -63,3 +63,43 @@ Route-5 (commit f18fcbb) rebuilt the top with the step above. The slice is that 
      - 134,389, 24.50%, 62.8%
 
 The overflow lies in the same places as in route-4 (the gcell columns at x = 59.3 um and in the spine from x = 229 to 243 um), and the pending row gives route-5's figure.
+
+Sign-off of route-5 (signoff-top-6)
+-----------------------------------
+
+Run signoff-top-6 (commit ba4c2d2, 8 jobs, ``--record``) ran the sign-off command in full on route-5. Every check that it finished passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 990 s
+   PASS  gatesim      24 of 24 items passed, 1190 s
+   PASS  mutants      2 of 2 items passed, 2483 s
+   PASS  power        4 of 4 items passed, 3508 s
+   PASS  drc          3 of 3 items passed, 3523 s
+   PASS  grid         7 of 7 items passed, 4776 s
+   PASS  ir           2 of 2 items passed, 5261 s
+   PASS  electrical   13 of 13 items passed, 5674 s
+   PASS  slack        36 of 36 items passed, 5681 s
+
+The others that passed were lock, size, design, structure, equivalence, bench, coverage, crossings, rtl, placement, parasitics, corners and macros. DRC drew 519 of the 2,592 windows. The worst slacks in its timing reports are below, and the drop is 0.34% on VDD and 0.49% on VSS from the 1,008 VDD and 980 VSS bump points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - func
+     - +13.5 ps
+     - +22.0 ps
+     - +156.7 ps
+     - +6.0 ps
+   * - shift
+     - +614.0 ps
+     - +22.0 ps
+     - +691.9 ps
+     - +6.0 ps
+
+TNS is 0 in both modes. When this was written the run was still in its audit of the shift constraints, and the sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks had not reported. The audit of the shift constraints at SS alone ran for over 47 minutes in signoff-top-5 too.
