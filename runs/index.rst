@@ -360,6 +360,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, DRC passes
      - 134,389
      - 717.55 x 358.02
+   * - gatesim-top-5
+     - 8a25aaa
+     - top
+     - gatesim alone on the new testbench: 24 of 24 pass
+     - not run
+     - not run
+     - not run
+     - 80 tracks
+     - not run
+     - 134,389
+     - 717.55 x 358.02
 
 Records
 -------

@@ -65,4 +65,4 @@ These were judged by reading the RTL, and no proof was run:
 Not run on this testbench
 -------------------------
 
-The full sign-off runs signoff-slice-4 and signoff-top-6 ran the testbench of commit ba4c2d2, before these changes. On the new testbench, gatesim was run on the slice (run gatesim-slice-5) and not at the top, and CI has not been run on it here.
+The full sign-off runs signoff-slice-4 and signoff-top-6 ran the testbench of commit ba4c2d2, before these changes. On the new testbench, gatesim passed 24 of 24 runs at both levels (runs gatesim-slice-5 and gatesim-top-5), on the layouts of route-4 and route-5. CI has not been run on it here.
