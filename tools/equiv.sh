@@ -2,7 +2,7 @@
 # Equivalence of a level's netlist against its RTL
 set -euo pipefail
 
-level=${1:?usage: equiv.sh LEVEL [synth|final]}
+level=${1:?usage: equiv.sh LEVEL [synth|final|eco]}
 netlist=${2:-synth}
 threads=${THREADS:-4}
 synth=build/$level/synth
@@ -14,9 +14,15 @@ case $netlist in
   final)
     work=build/$level/eq_final
     label="$level final"
+    routed=build/$level/final.v
+    ;;
+  eco)
+    work=build/${level}_eco/eq
+    label="$level eco"
+    routed=build/${level}_eco/final.v
     ;;
   *)
-    echo "usage: equiv.sh LEVEL [synth|final]" >&2
+    echo "usage: equiv.sh LEVEL [synth|final|eco]" >&2
     exit 2
     ;;
 esac
@@ -38,8 +44,8 @@ if [ "$netlist" = synth ]; then
   cp "$synth/$level.v" "$synth/$level.ref.v" "$synth/$level.ref.v.boxes" "$work/in/"
   found=$synth/$level.ref.found
 else
-  if [ ! -f "build/$level/final.v" ]; then
-    echo "equiv $label: no build/$level/final.v" >&2
+  if [ ! -f "$routed" ]; then
+    echo "equiv $label: no $routed" >&2
     exit 1
   fi
 
@@ -68,8 +74,8 @@ TCL
   found=$work/in/$level.ref.v.found
 
   # Copy the routed netlist with scan_out made an internal wire
-  echo "equiv $label: taking scan_out off a copy of build/$level/final.v"
-  python3 - "$level" "build/$level/final.v" "$work/in/$level.v" <<'PY'
+  echo "equiv $label: taking scan_out off a copy of $routed"
+  python3 - "$level" "$routed" "$work/in/$level.v" <<'PY'
 import re
 import sys
 

@@ -17,6 +17,9 @@ SYNTH_OUTPUTS = $(addprefix build/$(design)/synth/,$(design).v $(design).ref.v $
 # Place and route reads OpenROAD Tcl scripts, with hooks for the router's own commands
 PNR_HOOKS := tools/pnr_hooks.tcl
 export PNR_HOOKS
+
+# The timing ECO's hooks add its repair on extracted routes to the others
+ECO_HOOKS := tools/eco_hooks.tcl
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # Simulation compiles and runs a testbench in one call
