@@ -36,10 +36,11 @@ all: eq clock views gds-slice pictures checks
 
 ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift final-checks eq-final flat-timing gate
 
-# Full sign-off of every level from the committed files, slice first, with the own checks
-SIGNOFF_LEVELS := cce_slice cce_top
-OWN_CHECKS := eq eq-final checks reset-x reset-x-netlist scan-shift final-checks flat-timing gate
-signoff: gds-slice gds-top views-slice abstract-slice
+# Full sign-off of every level from the committed files, slice first, with the own checks,
+# then the same for the 1.35 GHz timing ECO
+SIGNOFF_LEVELS := cce_slice cce_top cce_slice_eco cce_top_eco
+OWN_CHECKS := eq eq-final checks reset-x reset-x-netlist scan-shift final-checks flat-timing gate eq-eco flat-timing-eco
+signoff: gds-slice gds-top views-slice abstract-slice eco
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -160,6 +161,66 @@ $(LEVELS:%=eco-%): eco-%: clock-%
 	  --out build/$(design)/eco.odb build/$(design)/eco.def \
 	  --log build/$(design)/logs/eco.log \
 	  -- env LEVEL=$(design) ECO=$(ECO) ECO_FROM=$(ECO_FROM) $(PNR_RUN) flow/$(design)/eco.tcl
+
+# Timing ECO at 1.35 GHz
+# Each round starts from its level's routed database at 1.30 GHz, which the stages above
+# rebuild as they were, and writes the raised level to build/LEVEL_eco. The top's round reads
+# the slice's views after the slice's round.
+.PHONY: eco eco-round-slice eco-round-top eco-views-slice $(SLICE_CORNERS:%=eco-views-slice-%) eco-gds-slice eco-gds-top
+eco: eco-gds-slice eco-gds-top eco-views-slice
+
+ECO_INPUTS = constraints/eco/$(design).func.sdc constraints/$(design).sdc flow/eco/round.tcl flow/eco/$(design).tcl \
+  $(wildcard flow/lib/*.tcl) flow/$(design)/setup.tcl $(KIT) $(ECO_HOOKS)
+ECO_VIEWS_top := $(SLICE_CORNERS:%=build/cce_slice_eco/views/cce_slice_%.lib)
+
+eco-round-slice: finish-slice
+eco-round-top: finish-top eco-views-slice
+eco-round-slice eco-round-top: eco-round-%:
+	@$(STAGE) eco-round-$* \
+	  --in build/$(design)/final.odb $(ECO_INPUTS) $(ECO_VIEWS_$*) \
+	  --out $(addprefix build/$(design)_eco/final.,odb def v spef) \
+	  --log build/$(design)_eco/logs/eco.log \
+	  -- env LEVEL=$(design) PNR_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/eco/round.tcl
+
+eco-views-slice: $(SLICE_CORNERS:%=eco-views-slice-%)
+$(SLICE_CORNERS:%=eco-views-slice-%): eco-views-slice-%: eco-round-slice
+	@$(STAGE) eco-views-slice-$* \
+	  --in build/cce_slice_eco/final.odb build/cce_slice_eco/final.spef constraints/eco/cce_slice.func.sdc \
+	    constraints/cce_slice.sdc flow/eco/views.tcl flow/eco/cce_slice.tcl $(wildcard flow/lib/*.tcl) \
+	    flow/cce_slice/setup.tcl $(KIT) \
+	  --out build/cce_slice_eco/views/cce_slice_$*.lib $(if $(filter SS,$*),build/cce_slice_eco/views/cce_slice.lef) \
+	  --log build/cce_slice_eco/logs/views_$*.log \
+	  -- env LEVEL=cce_slice CORNER=$* $(PNR_RUN) flow/eco/views.tcl
+
+eco-gds-slice: eco-round-slice
+	@$(STAGE) eco-gds-slice \
+	  --in build/cce_slice_eco/final.def flow/lib/gds.py \
+	  --out build/cce_slice_eco/final.gds \
+	  --log build/cce_slice_eco/logs/gds.log \
+	  -- $(KLAYOUT) -zz -r flow/lib/gds.py -rd def=build/cce_slice_eco/final.def -rd out=build/cce_slice_eco/final.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty=fakeregfile_128x64
+
+eco-gds-top: eco-round-top eco-gds-slice
+	@$(STAGE) eco-gds-top \
+	  --in build/cce_top_eco/final.def build/cce_slice_eco/final.gds build/cce_slice_eco/views/cce_slice.lef flow/lib/gds.py \
+	  --out build/cce_top_eco/final.gds \
+	  --log build/cce_top_eco/logs/gds.log \
+	  -- $(KLAYOUT) -zz -r flow/lib/gds.py -rd def=build/cce_top_eco/final.def -rd out=build/cce_top_eco/final.gds \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -rd empty=fakeregfile_128x64 \
+	    -rd blocks=build/cce_slice_eco/views/cce_slice.lef:build/cce_slice_eco/final.gds
+
+# Equivalence of each ECO netlist against the RTL, and flat timing of the raised top
+.PHONY: eq-eco $(LEVELS:%=eq-eco-%) flat-timing-eco
+eq-eco: $(LEVELS:%=eq-eco-%)
+$(LEVELS:%=eq-eco-%): eq-eco-%: synth-% eco-round-%
+	@$(STAGE) eq-eco-$* \
+	  --in build/$(design)_eco/final.v $(SYNTH_OUTPUTS) $(RTL) $(SETUP) $(EQUIV_SCRIPTS) $(KIT) \
+	  --out build/$(design)_eco/eq/report.json \
+	  --log build/$(design)_eco/logs/eq.log \
+	  -- $(EQUIV_RUN) $(design) eco
+
+flat-timing-eco: eco-round-slice eco-round-top
+	FLAT_VARIANT=eco PNR_RUN="$(PNR_RUN)" python3 scripts/flat_timing.py . build/flat_eco
 
 # Slice abstract and timing views, one session a corner
 views-slice: $(SLICE_CORNERS:%=views-slice-%)

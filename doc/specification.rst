@@ -216,7 +216,7 @@ Clocks, resets and configuration
      - 769 ps (1.30 GHz)
      - 740 ps (1.35 GHz)
      - 10 ns
-     - 3% of the period (23.1 ps, 22.2 ps after the ECO)
+     - 23.1 ps, 3% of the base period, kept after the ECO
      - 10 ps
    * - ``pclk``
      - 10 ns (100 MHz)

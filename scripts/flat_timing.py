@@ -11,7 +11,15 @@ from pathlib import Path
 
 MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
-INPUTS = ["build/cce_top/final.v", "build/cce_top/final.spef", "build/cce_slice/final.v", "build/cce_slice/final.spef"]
+
+# The 1.35 GHz timing ECO is timed from its own folders, and its items carry the prefix eco_
+VARIANT = os.environ.get("FLAT_VARIANT", "")
+if VARIANT not in ("", "eco"):
+    raise SystemExit(f"flat: FLAT_VARIANT must be empty or eco, not '{VARIANT}'")
+SUFFIX = "_eco" if VARIANT else ""
+PREFIX = "eco_" if VARIANT else ""
+INPUTS = [f"build/cce_top{SUFFIX}/final.v", f"build/cce_top{SUFFIX}/final.spef",
+          f"build/cce_slice{SUFFIX}/final.v", f"build/cce_slice{SUFFIX}/final.spef"]
 
 
 def read_pending(path):
@@ -36,7 +44,7 @@ def run_session(command, mode, corner, out_dir):
     report = out_dir / f"{mode}_{corner}.rpt"
     log = out_dir / f"{mode}_{corner}.log"
     report.unlink(missing_ok=True)
-    env = dict(os.environ, MODE=mode, CORNER=corner, OUT=str(report))
+    env = dict(os.environ, MODE=mode, CORNER=corner, OUT=str(report), FLAT_VARIANT=VARIANT)
     print(f"flat: {mode} {corner} started, log {log}", flush=True)
     start = time.monotonic()
     with open(log, "w") as output:
@@ -101,10 +109,10 @@ def main():
     checked = set()
     for (mode, corner), row in results.items():
         items = {
-            f"flat_{mode}_{corner}_setup": (row["setup"] < 0, f"setup wns {row['setup']:.2f} ps, tns {row['tns']:.2f} ps, "
+            f"{PREFIX}flat_{mode}_{corner}_setup": (row["setup"] < 0, f"setup wns {row['setup']:.2f} ps, tns {row['tns']:.2f} ps, "
                                             f"{row['setup_ends']} endpoints"),
-            f"flat_{mode}_{corner}_hold": (row["hold"] < 0, f"worst hold {row['hold']:.2f} ps, {row['hold_ends']} endpoints"),
-            f"flat_{mode}_{corner}_read": (row["unread"] > 0, f"{row['unread']} unread lines"),
+            f"{PREFIX}flat_{mode}_{corner}_hold": (row["hold"] < 0, f"worst hold {row['hold']:.2f} ps, {row['hold_ends']} endpoints"),
+            f"{PREFIX}flat_{mode}_{corner}_read": (row["unread"] > 0, f"{row['unread']} unread lines"),
         }
         for key, (fails, text) in items.items():
             checked.add(key)
@@ -120,7 +128,7 @@ def main():
                 print(f"  pass     {key}: {text}")
     if not broken:
         for key in pending:
-            if key.startswith("flat_") and key not in checked:
+            if key.startswith(f"{PREFIX}flat_") and key not in checked:
                 print(f"  FAIL     {key}: listed in signoff/pending, but this check has no such item")
                 failed.append(key)
     for session in broken:

@@ -17,6 +17,16 @@ set top_dir build/cce_top
 set slice_dir build/cce_slice
 set slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7}
 set sdc constraints/cce_top.$mode.sdc
+
+# Time the 1.35 GHz timing ECO instead, with its functional constraints at the raised clock
+if {[info exists ::env(FLAT_VARIANT)] && $::env(FLAT_VARIANT) eq "eco"} {
+  set top_dir build/cce_top_eco
+  set slice_dir build/cce_slice_eco
+  if {$mode eq "func"} {
+    set sdc constraints/eco/cce_top.func.sdc
+  }
+  puts "flat: timing ECO databases, constraints $sdc"
+}
 set slice_sdc constraints/cce_slice.sdc
 set inputs [list $top_dir/final.v $top_dir/final.spef $slice_dir/final.v $slice_dir/final.spef $sdc $slice_sdc \
   {*}[corner_libs $corner] $sram_lib $sram_lef $tech_lef {*}$cell_lefs]
