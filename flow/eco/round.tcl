@@ -102,6 +102,27 @@ dict for {name start} $start_cells {
     lappend changes [list removed $name [lindex $start 0] -]
   }
 }
+# Sort the changes by kind for the round's log
+# A resized cell keeps its function, so its master differs only in drive strength, flavour or both.
+proc change_kind {change} {
+  lassign $change kind name before after
+  if {$kind in {added removed moved}} {
+    return $kind
+  }
+  regexp {^(.*)_ASAP7_75t_(L|SL)$} $before -> before_cell before_flavour
+  regexp {^(.*)_ASAP7_75t_(L|SL)$} $after -> after_cell after_flavour
+  if {$before_cell eq $after_cell} {
+    return "Vt swap $before_flavour to $after_flavour"
+  } elseif {$before_flavour eq $after_flavour} {
+    return "drive strength in $after_flavour"
+  }
+  return "drive strength and Vt $before_flavour to $after_flavour"
+}
+set kinds [dict create]
+foreach change $changes {
+  dict incr kinds [change_kind $change]
+}
+
 set channel [open $report_dir/eco_change_list.rpt w]
 puts $channel [format "%-15s %-60s %-26s %s" change instance before after]
 foreach change [lsort -index 1 $changes] {
@@ -117,6 +138,9 @@ puts $channel "added $added"
 puts $channel "removed $removed"
 puts $channel "resized $resized"
 puts $channel "moved $moved"
+dict for {kind count} $kinds {
+  puts $channel "kind $count $kind"
+}
 puts $channel "changed [llength $changes]"
 puts $channel [format "changed_percent %.2f" $changed_percent]
 close $channel
