@@ -34,7 +34,8 @@ SLICE_CORNERS := SS TT FF
 
 all: eq clock views gds-slice pictures checks
 
-ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift final-checks eq-final flat-timing gate
+ci: function-top function-slice place eq early checks pictures reset-x reset-x-netlist scan-shift final-checks eq-final flat-timing gate \
+  eco eq-eco flat-timing-eco
 
 # Full sign-off of every level from the committed files, slice first, with the own checks,
 # then the same for the 1.35 GHz timing ECO
