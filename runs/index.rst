@@ -371,6 +371,61 @@ Each run that decided something has a record on this page's list. Setup figures 
      - not run
      - 134,389
      - 717.55 x 358.02
+   * - ci-11
+     - e6c453f
+     - slice / top (4 threads, clean clone)
+     - routed, filled, all CI checks pass in 40 minutes
+     - 0 (+16.3) / 0 (+15.9)
+     - 0 / 0
+     - +14.0 / +5.2
+     - 0 / 80 tracks
+     - 0 / 0
+     - 52,029 / 134,389
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-top-7
+     - e6c453f
+     - top
+     - full sign-off run on route-5 (8 jobs, --record): SIGNOFF FAIL, every judged check passes, and sdc, exceptions, clocks and constrained end in a time-out of the functional audit
+     - +13.5 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 80 tracks
+     - 0 router, DRC passes
+     - 134,389
+     - 717.55 x 358.02
+   * - eco-1
+     - 00440ad
+     - slice / top at 740 ps
+     - one timing ECO round on each routed level, refilled, GDS, slice views
+     - 0 (+12.0) / 0 (+10.7)
+     - 0 / 0
+     - +14.0 / +5.2
+     - not rerouted globally
+     - 0 / 0
+     - 52,029 / 134,391
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - flat-eco-1
+     - 00440ad
+     - top with the raised slices, 740 ps
+     - flat timing in both modes at SS and FF
+     - +10.12 (func SS)
+     - 0
+     - +5.18 (func FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-slice-eco-1
+     - 00440ad
+     - slice at 740 ps
+     - full sign-off run (4 jobs, --record): SIGNOFF FAIL, 24 checks pass, bench, coverage, mutants and gatesim fail on the collide run at 740 ps
+     - +8.2 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,029
+     - 147.91 x 120.96
 
 Records
 -------
@@ -392,3 +447,4 @@ Records
 - SRAM via landings, the overflow figure and the top's setup margins
 - Top sign-off of route-4 and the scan enable tree
 - Tests for the surviving mutants
+- Timing ECO at 1.35 GHz

@@ -103,3 +103,29 @@ The others that passed were lock, size, design, structure, equivalence, bench, c
      - +6.0 ps
 
 TNS is 0 in both modes. When this was written the run was still in its audit of the shift constraints, and the sdc, constrained, exceptions, clocks, routing, levels, goals, faults and record checks had not reported. The audit of the shift constraints at SS alone ran for over 47 minutes in signoff-top-5 too.
+
+The full run to a verdict
+-------------------------
+
+Run signoff-top-7 (commit e6c453f, 8 jobs, ``--record``) repeated the full sign-off on the same layout with the new testbench, and ran for about 4 hours 11 minutes to its verdict:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 12843 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 12843 s
+   ERROR clocks       0 of 1 items passed, 12843 s
+   ERROR constrained  0 of 1 items passed, 12843 s
+   PASS  ir           2 of 2 items passed, 13630 s
+   PASS  routing      6 of 6 items passed, 15044 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cce_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL cce_top (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 24 checks that passed include bench (16 of 16), coverage, mutants, gatesim (24 of 24), equivalence, rtl, crossings, LVS, DRC, electrical, slack, power and drop, and the slacks are those of signoff-top-6 above. The drop is 0.35% on VDD and 0.52% on VSS. Two causes remain, and neither is a fault of the layout:
+
+- The constraint audit runs in one openroad session a mode, one after the other. The shift mode's audit finished in about 68 minutes. The functional mode's was stopped at its time-out of 60 minutes, with 685 of its 961 port checks written, so the four checks that read it were not judged. The configuration now sets ``patience = 3``.
+- The levels check needs the slice's own full run under ``build/signoff/cce_slice``, on the same GDS. signoff-slice-4 judged that GDS, but its folder had been cleared with the build folder. The slice's full run was started again (signoff-slice-5).
+
+The four constraint checks and levels stand in ``signoff/pending`` until a full run with these settings judges them.

@@ -1,6 +1,10 @@
 include = ["signoff/cce_top.limits.toml", "signoff/cce_top.power.toml"]
 design = "designs/cce_top_eco.json"
 
+# The constraint audit of the functional mode at SS timed out after its 60 minutes in
+# signoff-top-7, with 685 of its 961 port checks done, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/cce_top/synth/cce_top.v"
 def = "build/cce_top_eco/final.def"
