@@ -81,7 +81,7 @@ Checks on the raised levels
 The testbench at 740 ps
 -----------------------
 
-Sign-off runs the testbench with the design's clock period, so the raised slice is the first run of the testbench at 740 ps. Its collide run fails there: bursts of marks on one group of each bank around its scan visits push the scan visits of slice 2's groups 86 to 94 cycles past their timers, against the testbench's margin of a third of a 256-cycle round (85 cycles). The same run passes at 769 ps. The engine counts in core cycles. The one thing that the period changes at the cycle level is the APB clock, now 13.5 core cycles against 13.0, and with it where the testbench's configuration writes and reads fall, so that is the likely source; it has not been traced. Whether the scan's delay under bursts is bounded as the specification states, and the testbench's margin right, has not been worked out yet. The mutant and gate-level checks fail on the same run. The coverage build's held_rate run also found a group with more than the tracker's 256 possible states, which the plain held_rate run did not. Each stands in ``signoff/pending``. A fix to the testbench or the RTL goes in as a patch under ``eco/``, as the frozen design's files stay as they are.
+Sign-off runs the testbench with the design's clock period, so the raised slice is the first run of the testbench at 740 ps. Its collide run fails there. The run puts bursts of marks on one group of each bank around its scan visits, with the rate streams ready on 80% of the cycles. Between cycles 5,895 and 6,521 every scan update of bank 0 of slice 6 (groups 0x1204 to 0x1267) left 86 to 94 cycles after its timer, against the testbench's margin of a third of a 256-cycle round (85 cycles). The same run passes at 769 ps. The engine counts in core cycles, and the one thing that the period changes at the cycle level is the APB clock, now 13.5 core cycles against 13.0. That moves where the testbench's configuration writes and reads fall, and with them its random draws. A whole bank running late together points at its scan stalling while the update queue lacks room, behind a rate stream held by the random ready, which the specification allows. That reading has not been traced in the waves, and the testbench's margin does not allow for such a stall. Whether the scan's delay under bursts is bounded as the specification states, and the testbench's margin right, has not been worked out yet. The mutant and gate-level checks fail on the same run. The coverage build's held_rate run also found a group with more than the tracker's 256 possible states, which the plain held_rate run did not. Each stands in ``signoff/pending``. A fix to the testbench or the RTL goes in as a patch under ``eco/``, as the frozen design's files stay as they are.
 
 Not run
 -------
