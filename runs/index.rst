@@ -426,6 +426,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 52,029
      - 147.91 x 120.96
+   * - ci-12
+     - 8ab5986
+     - slice / top, with the ECO (4 threads, clean clone)
+     - routed, filled, ECO rounds at 740 ps, all CI checks pass in 59 minutes beside a sign-off run
+     - 0 (+16.3) / 0 (+15.9); ECO +12.0 / +10.7
+     - 0 / 0
+     - +14.0 / +5.2
+     - 0 / 80 tracks
+     - 0 / 0
+     - 52,029 / 134,389
+     - 147.91 x 120.96 / 717.55 x 358.02
 
 Records
 -------
