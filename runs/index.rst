@@ -437,6 +437,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 / 0
      - 52,029 / 134,389
      - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-slice-5
+     - 8ab5986
+     - slice
+     - full sign-off run on the layout of route-4 with the current testbench (6 jobs, --record): SIGNOFF PASS, 27 checks pass
+     - +11.4 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,029
+     - 147.91 x 120.96
 
 Records
 -------

@@ -1,6 +1,6 @@
 name,figure,value
 cce_slice,bench_fast_decrease_cycles,15
-cce_slice,bench_records_per_cycle,15.978
+cce_slice,bench_records_per_cycle,15.976
 cce_slice,cell_area_um2,8273.61
 cce_slice,core_area_um2,17314.6
 cce_slice,die_area_um2,17890.7
@@ -8,22 +8,11 @@ cce_slice,excepted_endpoints,0
 cce_slice,exceptions,2
 cce_slice,hold_slack_ns,0.013306
 cce_slice,period_ns,0.769
-cce_slice,power_mw,127.588
+cce_slice,power_mw,127.757
 cce_slice,setup_slack_ns,0.011382
 cce_slice,synth_cells,37809
 cce_slice,timed_endpoints,46194
 cce_slice,wire_length_um,337382
-cce_top,bench_fast_decrease_cycles,15
-cce_top,bench_records_per_cycle,15.976
-cce_top,cell_area_um2,17706
-cce_top,core_area_um2,256898
-cce_top,die_area_um2,256898
-cce_top,hold_slack_ns,0.005998
-cce_top,period_ns,0.769
-cce_top,power_mw,47.7187
-cce_top,setup_slack_ns,0.013462
-cce_top,synth_cells,76341
-cce_top,wire_length_um,1.74909e+06
 cce_slice_eco,bench_fast_decrease_cycles,15
 cce_slice_eco,bench_records_per_cycle,15.97
 cce_slice_eco,cell_area_um2,8273.51
@@ -38,3 +27,14 @@ cce_slice_eco,setup_slack_ns,0.008208
 cce_slice_eco,synth_cells,37809
 cce_slice_eco,timed_endpoints,46194
 cce_slice_eco,wire_length_um,337386
+cce_top,bench_fast_decrease_cycles,15
+cce_top,bench_records_per_cycle,15.976
+cce_top,cell_area_um2,17706
+cce_top,core_area_um2,256898
+cce_top,die_area_um2,256898
+cce_top,hold_slack_ns,0.005998
+cce_top,period_ns,0.769
+cce_top,power_mw,47.7187
+cce_top,setup_slack_ns,0.013462
+cce_top,synth_cells,76341
+cce_top,wire_length_um,1.74909e+06

@@ -126,6 +126,6 @@ Run signoff-top-7 (commit e6c453f, 8 jobs, ``--record``) repeated the full sign-
 The 24 checks that passed include bench (16 of 16), coverage, mutants, gatesim (24 of 24), equivalence, rtl, crossings, LVS, DRC, electrical, slack, power and drop, and the slacks are those of signoff-top-6 above. The drop is 0.35% on VDD and 0.52% on VSS. Two causes remain, and neither is a fault of the layout:
 
 - The constraint audit runs in one openroad session a mode, one after the other. The shift mode's audit finished in about 68 minutes. The functional mode's was stopped at its time-out of 60 minutes, with 685 of its 961 port checks written, so the four checks that read it were not judged. The configuration now sets ``patience = 3``.
-- The levels check needs the slice's own full run under ``build/signoff/cce_slice``, on the same GDS. signoff-slice-4 judged that GDS, but its folder had been cleared with the build folder. The slice's full run was started again (signoff-slice-5).
+- The levels check needs the slice's own full run under ``build/signoff/cce_slice``, on the same GDS. signoff-slice-4 judged that GDS, but its folder had been cleared with the build folder. The slice's full run signoff-slice-5 (commit 8ab5986, 6 jobs, ``--record``) then gave SIGNOFF PASS on that GDS with the current testbench, with 27 checks passed, setup +11.4 ps at SS, hold +13.3 ps at FF, power 127.8 mW and a drop of 0.33%.
 
 The four constraint checks and levels stand in ``signoff/pending`` until a full run with these settings judges them.
