@@ -167,8 +167,18 @@ $(LEVELS:%=eco-%): eco-%: clock-%
 # Each round starts from its level's routed database at 1.30 GHz, which the stages above
 # rebuild as they were, and writes the raised level to build/LEVEL_eco. The top's round reads
 # the slice's views after the slice's round.
-.PHONY: eco eco-round-slice eco-round-top eco-views-slice $(SLICE_CORNERS:%=eco-views-slice-%) eco-gds-slice eco-gds-top
-eco: eco-gds-slice eco-gds-top eco-views-slice
+.PHONY: eco eco-bench eco-round-slice eco-round-top eco-views-slice $(SLICE_CORNERS:%=eco-views-slice-%) eco-gds-slice eco-gds-top
+eco: eco-bench eco-gds-slice eco-gds-top eco-views-slice
+
+# Testbench of the raised levels: the frozen testbench with the patches in eco/ applied to a copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco-bench:
+	@$(STAGE) eco-bench \
+	  --in $(wildcard tb/*.sv) $(ECO_PATCHES) \
+	  --out build/eco/tb/cce_tb.sv build/eco/tb/cce_tb_tracker.sv \
+	  --log build/eco/logs/bench.log \
+	  -- sh -c 'rm -rf build/eco/tb && mkdir -p build/eco && cp -r tb build/eco/tb && \
+	    for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -d build/eco --no-backup-if-mismatch < $$patch || exit 1; done'
 
 ECO_INPUTS = constraints/eco/$(design).func.sdc constraints/$(design).sdc flow/eco/round.tcl flow/eco/$(design).tcl \
   $(wildcard flow/lib/*.tcl) flow/$(design)/setup.tcl $(KIT) $(ECO_HOOKS)

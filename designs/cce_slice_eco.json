@@ -52,8 +52,8 @@
       "rtl/cce_top.sv",
       "rtl/sim/fakeregfile_128x64.sv",
       "model/cce_model.sv",
-      "tb/cce_tb_tracker.sv",
-      "tb/cce_tb.sv"
+      "build/eco/tb/cce_tb_tracker.sv",
+      "build/eco/tb/cce_tb.sv"
     ],
     "inc": [],
     "data": [],

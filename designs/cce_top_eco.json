@@ -64,8 +64,8 @@
     "files": [
       "rtl/sim/fakeregfile_128x64.sv",
       "model/cce_model.sv",
-      "tb/cce_tb_tracker.sv",
-      "tb/cce_tb.sv"
+      "build/eco/tb/cce_tb_tracker.sv",
+      "build/eco/tb/cce_tb.sv"
     ],
     "inc": [],
     "data": [],
