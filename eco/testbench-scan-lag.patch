@@ -1,17 +1,18 @@
 --- a/tb/cce_tb_tracker.sv
 +++ b/tb/cce_tb_tracker.sv
-@@ -9,7 +9,9 @@
+@@ -9,7 +9,10 @@
    localparam int VALID_GROUPS = BANKS * GROUPS_PER_BANK;
    localparam int UNIFORM_LANE = 0;
    localparam int PRBS_TABLE = 1 << 16;
 -  localparam int MAX_CANDIDATES = 256;
 +  localparam int MAX_CANDIDATES = 4096;
 +  localparam int PIPE_SLACK = 8;
++  localparam int BACKLOG_RUN = 3;
 +  localparam longint NO_LAG = -(64'sd1 << 40);
    localparam int IDLE_LATENCY = 14;
    localparam int SCAN_BEHIND_MARK = 6;
  
-@@ -25,6 +27,17 @@
+@@ -25,6 +28,18 @@
      mark_t items [$];
    endclass
  
@@ -21,6 +22,7 @@
 +    int                    bank;
 +    int                    late;
 +    int                    step;
++    int                    backlog;
 +    longint                lag_low;
 +    longint                lag_high;
 +    longint                shown;
@@ -29,23 +31,25 @@
    // One possible state of a group, with the marks of each lane it holds
    class candidate;
      group_state_t state;
-@@ -73,6 +86,7 @@
+@@ -73,6 +88,8 @@
      int                    next_round;
      int                    reload;
      longint                event_seen;
 +    longint                lag_low;
++    longint                backlog_seen;
      longint                event_times [$];
      bit                    missing_reported;
      int                    fast_decreases;
-@@ -104,6 +118,7 @@
+@@ -104,6 +121,8 @@
        next_round = 0;
        reload = 0;
        event_seen = 0;
 +      lag_low = NO_LAG;
++      backlog_seen = 0;
        event_times.delete();
        missing_reported = 1'b0;
        fast_decreases = 0;
-@@ -199,6 +214,11 @@
+@@ -199,6 +218,13 @@
      int           first_events;
      int           fast_groups;
      longint       slice_start [SLICES];
@@ -54,10 +58,12 @@
 +    late_visit_t  late_visits [$];
 +    longint       idle_start [SLICES];
 +    bit           stream_valid [SLICES];
++    int           valid_run [SLICES];
++    longint       backlog [SLICES];
  
      function new();
        for (int g = 0; g < GROUPS; g++)
-@@ -244,12 +264,14 @@
+@@ -244,12 +270,14 @@
        fast_groups = 0;
        foreach (slice_start[s])
          slice_start[s] = 0;
@@ -72,7 +78,7 @@
      endfunction
  
      // While a register is on its way both values are accepted
-@@ -262,6 +284,99 @@
+@@ -262,6 +290,117 @@
        return (timing_tolerance > 0) ? timing_tolerance : round_cycles / 3;
      endfunction
  
@@ -81,7 +87,9 @@
 +    // scan against the undelayed schedule. An update shows an upper bound of the lag at its visit, as it may have
 +    // waited in a queue, and a lower bound, as it waited no longer than its stream has been valid. A visit later
 +    // than the margin is judged once a later update of its bank, shown on an idle stream, gives the lag exactly,
-+    // or a round after it was shown, against the largest lag that the bank's updates allow.
++    // or a round after it was shown, against the largest lag that the bank's updates allow. The lag can grow only
++    // while the queue holds at least BACKLOG_RUN updates, which keeps the slice's stream valid for as many cycles,
++    // so the growth is also capped by the cycles that the stream spent in such runs.
 +    function void clear_lags();
 +      foreach (bank_low[b])
 +        bank_low[b] = NO_LAG;
@@ -90,15 +98,22 @@
 +      late_visits.delete();
 +      foreach (stream_valid[s])
 +        stream_valid[s] = 1'b0;
++      foreach (valid_run[s])
++        valid_run[s] = 0;
 +      foreach (groups[g])
 +        groups[g].lag_low = NO_LAG;
 +    endfunction
 +
-+    // Note where each run of valid cycles on a stream starts
++    // Note where each run of valid cycles on a stream starts, and count the cycles of long runs
 +    function void note_stream(int slice, bit valid, longint now);
 +      if (valid && !stream_valid[slice])
 +        idle_start[slice] = now;
 +      stream_valid[slice] = valid;
++      valid_run[slice] = valid ? valid_run[slice] + 1 : 0;
++      if (valid_run[slice] == BACKLOG_RUN)
++        backlog[slice] += BACKLOG_RUN;
++      else if (valid_run[slice] > BACKLOG_RUN)
++        backlog[slice]++;
 +    endfunction
 +
 +    function int bank_index(logic [GROUP_BITS-1:0] group);
@@ -107,11 +122,16 @@
 +
 +    // Judge a late visit against the lags of its bank
 +    function string judge_late(late_visit_t visit);
-+      if (visit.lag_low == NO_LAG || visit.late > tolerance() + int'(visit.lag_high - visit.lag_low))
-+        return $sformatf({"scan update of group %04h shown at cycle %0d is %0d cycles late, and dropped scan steps ",
-+                          "explain at most %0d of them"}, visit.group, visit.shown, visit.late,
-+                         (visit.lag_low == NO_LAG) ? 0 : int'(visit.lag_high - visit.lag_low));
-+      return "";
++      string text;
++      int grown;
++      grown = (visit.lag_low == NO_LAG) ? 0 : int'(visit.lag_high - visit.lag_low);
++      if (grown > visit.backlog + PIPE_SLACK)
++        grown = visit.backlog + PIPE_SLACK;
++      if (visit.late <= tolerance() + grown)
++        return "";
++      text = $sformatf("scan update of group %04h shown at cycle %0d is %0d cycles late", visit.group, visit.shown,
++                       visit.late);
++      return {text, $sformatf(", and dropped scan steps explain at most %0d of them", grown)};
 +    endfunction
 +
 +    // Take the lag bounds of one update, then judge the late visits of its bank that they settle
@@ -165,14 +185,18 @@
 +      bank = bank_index(tracker.group);
 +      if (tracker.lag_low == NO_LAG || bank_high[bank] == NO_LAG)
 +        return round_cycles;
-+      grown = stream_valid[slice_of(tracker.group)] ? now - idle_start[slice_of(tracker.group)] : 0;
-+      return int'(bank_high[bank] - tracker.lag_low + grown);
++      grown = bank_high[bank] - tracker.lag_low;
++      if (stream_valid[slice_of(tracker.group)])
++        grown += now - idle_start[slice_of(tracker.group)];
++      if (grown > backlog[slice_of(tracker.group)] - tracker.backlog_seen + PIPE_SLACK)
++        grown = backlog[slice_of(tracker.group)] - tracker.backlog_seen + PIPE_SLACK;
++      return int'(grown);
 +    endfunction
 +
      function void set_uniform(logic [GROUP_BITS-1:0] group);
        groups[group].uniform = 1'b1;
      endfunction
-@@ -413,6 +528,8 @@
+@@ -413,6 +552,8 @@
        bit done;
        bit sent;
        string problem;
@@ -181,7 +205,7 @@
        mark_t mark;
  
        tracker = groups[update.group];
-@@ -422,9 +539,24 @@
+@@ -422,9 +563,25 @@
        if (tracker.events > (first_interval ? 0 : 1) && timing_check) begin
          expected = (tracker.reload + 1) * round_cycles;
          interval = int'(shown - tracker.event_seen);
@@ -194,6 +218,7 @@
 +          late_visit.bank = bank_index(update.group);
 +          late_visit.late = interval - expected;
 +          late_visit.step = GROUPS_PER_BANK * tracker.next_round + index_of(update.group);
++          late_visit.backlog = int'(backlog[slice_of(update.group)] - tracker.backlog_seen);
 +          late_visit.lag_low = tracker.lag_low;
 +          late_visit.lag_high = -NO_LAG;
 +          late_visit.shown = shown;
@@ -207,15 +232,16 @@
        end
  
        prbs = prbs_at(slice_of(update.group), bank_of(update.group),
-@@ -490,6 +622,7 @@
+@@ -490,6 +647,8 @@
  
        tracker.events++;
        tracker.event_seen = shown;
 +      tracker.lag_low = bank_low[bank_index(update.group)];
++      tracker.backlog_seen = backlog[slice_of(update.group)];
        tracker.event_times.push_back(shown);
        tracker.missing_reported = 1'b0;
        tracker.reload = int'(15'(cfg.rate_period + (prbs & cfg.dither)));
-@@ -593,7 +726,9 @@
+@@ -593,7 +752,9 @@
        string text;
        bit stuck;
        settle_until(now);
@@ -226,7 +252,7 @@
        foreach (active_list[i]) begin
          tracker = groups[active_list[i]];
          kept.delete();
-@@ -626,7 +761,8 @@
+@@ -626,7 +787,8 @@
          tracker = groups[g];
          if (tracker.events <= (first_interval ? 0 : 1) || tracker.missing_reported)
            continue;
