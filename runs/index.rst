@@ -448,6 +448,39 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 52,029
      - 147.91 x 120.96
+   * - signoff-slice-6
+     - 22856c8
+     - slice
+     - full sign-off run after the build folder was rebuilt from the committed files, same layout as route-4 (6 jobs, --record): SIGNOFF PASS, 27 checks pass
+     - +11.4 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,029
+     - 147.91 x 120.96
+   * - signoff-slice-eco-2
+     - 01deb14
+     - slice at 740 ps
+     - full sign-off run with the testbench patch, stopped after bench: 15 of 16 items pass, collide included; the 16th is the stale pending row for collide
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 52,029
+     - 147.91 x 120.96
+   * - signoff-slice-eco-3
+     - 955e10a
+     - slice at 740 ps
+     - full sign-off run (6 jobs, --record): SIGNOFF PASS, 28 checks pass
+     - +8.2 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,029
+     - 147.91 x 120.96
 
 Records
 -------
