@@ -230,6 +230,11 @@ $(LEVELS:%=eq-eco-%): eq-eco-%: synth-% eco-round-%
 	  --log build/$(design)_eco/logs/eq.log \
 	  -- $(EQUIV_RUN) $(design) eco
 
+# One-page log of the ECO round's changes, with the full lists, committed under runs/eco
+.PHONY: eco-log
+eco-log: eco-round-slice eco-round-top
+	python3 scripts/eco_log.py build runs/eco 1
+
 flat-timing-eco: eco-round-slice eco-round-top
 	FLAT_VARIANT=eco PNR_RUN="$(PNR_RUN)" python3 scripts/flat_timing.py . build/flat_eco
 

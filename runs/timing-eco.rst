@@ -27,8 +27,8 @@ The round aims 10 ps of setup past zero at both levels, because sign-off read th
      - Slice
      - Top
    * - Setup at SS, 740 ps, before the round (flow)
-     - -11.77 ps (19 ends)
-     - -12.20 ps (93 ends)
+     - -12.67 ps
+     - -13.10 ps
    * - Setup at SS after the round (flow)
      - +12.03 ps
      - +10.68 ps
@@ -57,7 +57,7 @@ The round aims 10 ps of setup past zero at both levels, because sign-off read th
      - 0 / 0
      - 0 / 0
 
-The top's round reads the slice's timing views after the slice's round (``make eco-views-slice``, one session a corner). The slice's LEF abstract is the same file as before the ECO. On the top, 188 cells went to SLVT for setup and as many with the most slack went back to LVT, to keep the share at 24.5%.
+The start figures are those of each round's own start report (``eco_start_timing.rpt``), as the rebuilt round of run eco-2 (commit 22856c8, the same scripts) wrote them, and as ``runs/eco/round-1.rst`` gives them. The first version of this table gave -11.77 ps and -12.20 ps, which no report of the committed round gives. The figures after the round are the same in both runs. The top's round reads the slice's timing views after the slice's round (``make eco-views-slice``, one session a corner). The slice's LEF abstract is the same file as before the ECO. On the top, 188 cells went to SLVT for setup and as many with the most slack went back to LVT, to keep the share at 24.5%.
 
 Checks on the raised levels
 ---------------------------
