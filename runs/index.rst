@@ -448,6 +448,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 52,029
      - 147.91 x 120.96
+   * - eco-2
+     - 22856c8
+     - slice and top at 740 ps
+     - the timing ECO round replayed after the build folder was rebuilt from the committed files; start figures from the round's own reports (slice -12.67 ps, top -13.10 ps), results as in eco-1
+     - 0 (+12.0) / 0 (+10.7)
+     - 0 / 0
+     - +14.0 / +5.2
+     - not rerouted globally
+     - 0 / 0
+     - 52,029 / 134,391
+     - 147.91 x 120.96 / 717.55 x 358.02
    * - signoff-slice-6
      - 22856c8
      - slice
