@@ -448,6 +448,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 52,029
      - 147.91 x 120.96
+   * - signoff-top-8
+     - 22856c8
+     - top
+     - full sign-off run on route-5 with patience 3 (8 jobs, --record), stopped at 4 h 50 min: both audits finished, and sdc, exceptions, clocks and constrained passed all their own items and failed only on their stale pending rows; ir, routing, levels and goals had not reported
+     - +13.5 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 80 tracks
+     - 0 router, DRC passes
+     - 134,389
+     - 717.55 x 358.02
    * - eco-2
      - 22856c8
      - slice and top at 740 ps

@@ -129,3 +129,24 @@ The 24 checks that passed include bench (16 of 16), coverage, mutants, gatesim (
 - The levels check needs the slice's own full run under ``build/signoff/cce_slice``, on the same GDS. signoff-slice-4 judged that GDS, but its folder had been cleared with the build folder. The slice's full run signoff-slice-5 (commit 8ab5986, 6 jobs, ``--record``) then gave SIGNOFF PASS on that GDS with the current testbench, with 27 checks passed, setup +11.4 ps at SS, hold +13.3 ps at FF, power 127.8 mW and a drop of 0.33%.
 
 The four constraint checks and levels stand in ``signoff/pending`` until a full run with these settings judges them.
+
+The run with patience 3
+-----------------------
+
+Run signoff-top-8 (commit 22856c8, 8 jobs, ``--record``) repeated the full run on the same layout, rebuilt from the committed files, with ``patience = 3`` and the slice's full run signoff-slice-6 (SIGNOFF PASS) in the build folder. It started with the five rows of the top in ``signoff/pending``, which the command reads at the start of a run. The shift mode's audit took about 90 minutes and the functional mode's about 85 minutes, both within the tripled time-out. All four checks that read the audit passed every item of their own, and each failed only on its pending row, under which nothing failed any more:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 6295 s
+   FAIL  exceptions   3 of 4 items passed, 16733 s
+           fail pending/*: nothing fails under the pending row cce_top:exceptions: remove the row
+   FAIL  clocks       16 of 17 items passed, 16733 s
+           fail pending/*: nothing fails under the pending row cce_top:clocks: remove the row
+   FAIL  constrained  19 of 20 items passed, 16733 s
+           fail pending/*: nothing fails under the pending row cce_top:constrained: remove the row
+   FAIL  sdc          21 of 22 items passed, 16735 s
+           fail pending/*: nothing fails under the pending row cce_top:sdc: remove the row
+
+Every other check that reported before the run was stopped passed, as in signoff-top-7 (bench, coverage, mutants, gatesim, equivalence, rtl, crossings, LVS, DRC, grid, placement, power, electrical, parasitics, slack, corners and macros). The run was stopped at 4 hours 50 minutes, before ir, routing, levels and goals reported, so that this work could land within the session. Its verdict is therefore not known, and it could not have been SIGNOFF PASS with the stale rows in place.
+
+The five rows of the top (sdc, exceptions, clocks, constrained and levels) are removed from ``signoff/pending``. The top's next full run is the one that can give SIGNOFF PASS. It needs about five hours, with the slice's full run beside it in the build folder for the levels check.
