@@ -451,7 +451,7 @@ Each run that decided something has a record on this page's list. Setup figures 
    * - signoff-top-8
      - 22856c8
      - top
-     - full sign-off run on route-5 with patience 3 (8 jobs, --record), stopped at 4 h 50 min: both audits finished, and sdc, exceptions, clocks and constrained passed all their own items and failed only on their stale pending rows; ir, routing, levels and goals had not reported
+     - full sign-off run on route-5 with patience 3 (8 jobs, --record), stopped at about 4 h 55 min: both audits finished, and sdc, exceptions, clocks and constrained passed all their own items and failed only on their stale pending rows; ir passed; routing, levels and goals had not reported
      - +13.5 (sign-off)
      - 0
      - +6.0 (sign-off)

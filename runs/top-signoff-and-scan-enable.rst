@@ -147,6 +147,6 @@ Run signoff-top-8 (commit 22856c8, 8 jobs, ``--record``) repeated the full run o
    FAIL  sdc          21 of 22 items passed, 16735 s
            fail pending/*: nothing fails under the pending row cce_top:sdc: remove the row
 
-Every other check that reported before the run was stopped passed, as in signoff-top-7 (bench, coverage, mutants, gatesim, equivalence, rtl, crossings, LVS, DRC, grid, placement, power, electrical, parasitics, slack, corners and macros). The run was stopped at 4 hours 50 minutes, before ir, routing, levels and goals reported, so that this work could land within the session. Its verdict is therefore not known, and it could not have been SIGNOFF PASS with the stale rows in place.
+Every other check that reported before the run was stopped passed, as in signoff-top-7 (bench, coverage, mutants, gatesim, equivalence, rtl, crossings, LVS, DRC, grid, placement, power, electrical, parasitics, slack, corners and macros). The ir check passed at 17,648 s, with a worst static drop of 2.77 mV on VDD and 3.80 mV on VSS in its solver logs. The run was stopped at about 4 hours 55 minutes, before routing, levels and goals reported, so that this work could land within the session. Its verdict is therefore not known, and it could not have been SIGNOFF PASS with the stale rows in place.
 
 The five rows of the top (sdc, exceptions, clocks, constrained and levels) are removed from ``signoff/pending``. The top's next full run is the one that can give SIGNOFF PASS. It needs about five hours, with the slice's full run beside it in the build folder for the levels check.
