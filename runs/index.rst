@@ -503,6 +503,28 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 52,029
      - 147.91 x 120.96
+   * - flat-2
+     - 0289235
+     - top with the slices, 769 ps and 740 ps
+     - flat timing in both modes at SS and FF on the rebuilt build folder; figures as in ci-11 and flat-eco-1
+     - +15.90 / +10.12 (func SS)
+     - 0
+     - +5.18 / +5.18 (func FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top-eco-slack-1
+     - 0289235
+     - top at 740 ps
+     - the sign-off command's slack and electrical checks alone (--only, 4 jobs): both pass; SIGNOFF PARTIAL, no verdict
+     - +8.1 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - not judged
+     - not judged
+     - 134,391
+     - 717.55 x 358.02
 
 Records
 -------

@@ -11,6 +11,11 @@ foreach lef [concat $cell_lefs $sram_lef] {
 if {$level eq "cce_top"} {
   read_lef $slice_lef
 }
+# A layout outside the level's own folder, such as the timing ECO's, is named by LAYOUT_DIR
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set level_dir $::env(LAYOUT_DIR)
+  set report_dir $level_dir/reports
+}
 set stage place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
