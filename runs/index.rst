@@ -525,6 +525,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - not judged
      - 134,391
      - 717.55 x 358.02
+   * - signoff-top-9
+     - 0289235
+     - top
+     - full sign-off run on route-5 with patience 3 (8 jobs, --record), 5 h 4 min: SIGNOFF PASS, 29 checks pass
+     - +13.5 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 80 tracks
+     - 0 router, DRC passes
+     - 134,389
+     - 717.55 x 358.02
 
 Records
 -------

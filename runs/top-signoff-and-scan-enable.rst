@@ -150,3 +150,51 @@ Run signoff-top-8 (commit 22856c8, 8 jobs, ``--record``) repeated the full run o
 Every other check that reported before the run was stopped passed, as in signoff-top-7 (bench, coverage, mutants, gatesim, equivalence, rtl, crossings, LVS, DRC, grid, placement, power, electrical, parasitics, slack, corners and macros). The ir check passed at 17,648 s, with a worst static drop of 2.77 mV on VDD and 3.80 mV on VSS in its solver logs. The run was stopped at about 4 hours 55 minutes, before routing, levels and goals reported, so that this work could land within the session. Its verdict is therefore not known, and it could not have been SIGNOFF PASS with the stale rows in place.
 
 The five rows of the top (sdc, exceptions, clocks, constrained and levels) are removed from ``signoff/pending``. The top's next full run is the one that can give SIGNOFF PASS. It needs about five hours, with the slice's full run beside it in the build folder for the levels check.
+
+The verdict: SIGNOFF PASS (signoff-top-9)
+-----------------------------------------
+
+Run signoff-top-9 (commit 0289235, 8 jobs, ``--record``) repeated the full run on the same layout, with only the overflow row of the top in ``signoff/pending`` and the slice's passing run signoff-slice-6 in the build folder. It ran for 5 hours 4 minutes and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 5629 s
+   PASS  power        4 of 4 items passed, 5898 s
+           note: each cce_slice counts with the 127.8 mW of its own run
+   PASS  clocks       16 of 16 items passed, 16747 s
+   PASS  constrained  19 of 19 items passed, 16747 s
+   PASS  exceptions   3 of 3 items passed, 16747 s
+   PASS  sdc          21 of 21 items passed, 16748 s
+   PASS  ir           2 of 2 items passed, 17182 s
+   PASS  routing      6 of 6 items passed, 18253 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS cce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other checks that passed are lock, size, design, structure, equiv, bench (16 of 16), rtl, coverage, gatesim (24 of 24), lvs, crossings, mutants, placement, grid, macros, drc, electrical, parasitics and corners. The functional audit took about 100 minutes and the shift audit about 90, one after the other, within the tripled time-out.
+
+Its figures (``report.json`` of the run; TNS is 0 in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - func
+     - +13.5 ps
+     - +22.0 ps
+     - +156.7 ps
+     - +6.0 ps
+   * - shift
+     - +614.0 ps
+     - +22.0 ps
+     - +691.9 ps
+     - +6.0 ps
+
+Worst static drop 3.80 mV (0.54%), power 1,069.8 mW with each slice counted at the 127.8 mW of its own run, utilization 62.8% with the slices counted as macros, 134,389 cells, die 717.552 x 358.020 um, 0 router violations and 0 DRC violations in the windows that the deck ran. Coverage is 99.04% of lines and 97.99% of branches, and mutants 100% and 90% (control). The run wrote its figures to ``runs/signoff.csv``. The global-route overflow of 80 tracks is not judged by this command and stays in ``signoff/pending`` as the flow gate's listed miss.
+
+A partial run of the raised top's constraint, routing and level checks (``--only``, 4 jobs) was started beside this one about 1 hour 15 minutes into it, and stopped by hand about two hours later, before any of its checks reported, when available memory fell to about 9 GB as the top's shift audit began. It decided nothing.
+
