@@ -20,7 +20,7 @@ Clocks and resets
      - Core reset, active low, asynchronous at the pin. It is synchronized in the core by two flops.
    * - ``pclk``
      - in
-     - APB clock, 100 MHz, asynchronous to ``clk``.
+     - APB clock, 100 MHz, asynchronous to ``clk``. ``pclk`` may stop while ``presetn`` is high and no access is open. The core runs on, but after a core reset it becomes ready only once ``pclk`` runs, because the resend pass needs it.
    * - ``presetn``
      - in
      - APB reset, active low, asynchronous at the pin. It is synchronized in the APB domain by two flops.
@@ -52,7 +52,7 @@ There are 16 mark ports. Port p uses ``mark_valid[p]``, ``mark_ready[p]`` and ``
      - ``queue``
      - Egress queue that marked the packet.
 
-``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It stays 0 until every one of the 48 banks has returned its first credit since the reset, which a bank does only once it has initialized its SRAMs and the configuration is complete (see `Configuration delivery`_). A record offered during that time simply waits.
+``mark_ready`` is 0 while the core is in reset and for at least the first cycle after the synchronized reset ends. It stays 0 until every one of the 48 banks has returned its first credit since the reset, which a bank does only once it has initialized its SRAMs and the configuration is complete (see `Configuration delivery`_). All 16 ``mark_ready`` rise on the same edge. A record offered during that time simply waits.
 
 Flow group hash
 ~~~~~~~~~~~~~~~
@@ -156,7 +156,7 @@ Bits that are not listed are read as 0 and ignored on write.
    * - 0
      - 0x1F800
      - ``SCAN``
-     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 a step is always due, so once a mark has taken one slot the scan takes every later one.
+     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 a step is always due, so once a mark has taken one slot the scan takes every later one. After a new value reaches the banks, the next step falls due within ``scan_interval`` + 1 cycles.
      - 0x0000_0007
    * - 1
      - 0x1F804
@@ -207,7 +207,7 @@ Bits that are not listed are read as 0 and ignored on write.
 Configuration delivery
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An APB write to configuration register i updates the APB-side copy at once and marks register i pending. A sender in the APB domain takes pending registers in index order and moves each one to the core under a four-phase handshake (request and acknowledge levels, each synchronized by two flops, with the data held steady while the request is high). The core writes the register into each slice's copy through ``cfg_*``. A register written again while it is pending is sent once, with its newest value. ``STATUS.cfg_busy`` is 1 while any register is pending or on its way.
+An APB write to configuration register i updates the APB-side copy at once and marks register i pending. A sender in the APB domain takes pending registers in index order and moves each one to the core under a four-phase handshake (request and acknowledge levels, each synchronized by two flops, with the data held steady while the request is high). The core writes the register into each slice's copy through ``cfg_*``. A register written again while it is pending is sent once, with its newest value. A scan visit that is in a bank's pipeline when a register arrives can use the old value of some fields and the new value of others. ``STATUS.cfg_busy`` is 1 while any register is pending or on its way.
 
 The core keeps one written bit for each of the ten registers, cleared by the core reset and set when the register arrives. ``cfg_lost`` is 1 while any written bit is 0. The APB side sees ``cfg_lost`` through a synchronizer. Whenever it is 1 and nothing is pending, the sender marks all ten registers pending again, so full passes repeat until every register has arrived after the last core reset. No bank returns credits or runs a scan step while ``cfg_lost`` is 1.
 
@@ -275,7 +275,7 @@ A scan visit of a group does the following, in this order:
 2. Rate timer. If ``rate_timer`` is 0, the decrease period ends: ``rate_timer`` is reloaded with ``RATE_PERIOD`` + (PRBS & ``DITHER``), and
 
    - if ``marked`` is 1, this is a timer decrease with the ``alpha`` of step 1: ``target`` takes the old ``rate``, ``rate`` becomes max(``rate`` - ((``rate`` x ``alpha``) >> 11), ``RATE_MIN``), ``stage`` becomes 0, ``byte_count`` becomes 0, ``marked`` becomes 0 and ``quiet`` stays 0. An update of kind 1 is sent.
-   - if ``marked`` is 0, this is an increase: with s the old ``stage``, ``target`` becomes min(``target`` + ``RATE_AI``, ``RATE_MAX``) if ``fr_stages`` <= s < ``fr_stages`` + ``ai_stages``, min(``target`` + ``RATE_HAI``, ``RATE_MAX``) if s >= ``fr_stages`` + ``ai_stages``, and stays otherwise (fast recovery). Then ``rate`` becomes min(max((``rate`` + ``target`` + 1) >> 1, ``RATE_MIN``), ``RATE_MAX``), ``stage`` becomes min(s + 1, 63) and ``quiet`` becomes 1. An update of kind 0 is sent, even when the rate has not changed.
+   - if ``marked`` is 0, this is an increase: with s the old ``stage``, ``target`` becomes min(``target`` + ``RATE_AI``, ``RATE_MAX``) if ``fr_stages`` <= s < ``fr_stages`` + ``ai_stages``, min(``target`` + ``RATE_HAI``, ``RATE_MAX``) if s >= ``fr_stages`` + ``ai_stages``, and min(``target``, ``RATE_MAX``) otherwise (fast recovery). Then ``rate`` becomes min(max((``rate`` + ``target`` + 1) >> 1, ``RATE_MIN``), ``RATE_MAX``), ``stage`` becomes min(s + 1, 63) and ``quiet`` becomes 1. An update of kind 0 is sent, even when the rate has not changed.
 
    Otherwise ``rate_timer`` decreases by 1.
 
@@ -296,7 +296,9 @@ Group read
 
 A read of word w (``paddr[3:2]``) of group g (``paddr[16:4]``) returns bits 32w+31 to 32w of the 128-bit value {word B, word A}: word 0 is A[31:0], word 1 A[63:32], word 2 B[31:0] and word 3 B[63:32]. A read of word 0, or of any word of a group other than the one last latched in its slice, reads both words of the group in its bank as one operation and latches all 128 bits in the slice. Reads of words 1 to 3 of the latched group return the latch. So the four words read in order 0, 1, 2, 3 always come from one state of the group. The read is a bank operation, ordered with the marks and scan steps of its bank, so it sees every operation that the bank issued before it. It completes in some tens of ``clk`` cycles plus two synchronizer delays in each direction, and ``apb_pready`` stays 0 until then.
 
-If the core is in reset, or ``cfg_lost`` is 1, when a group read starts, or either rises before the read ends, the read ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 within a few ``pclk`` cycles. ``cfg_lost`` rises after every core reset and stays 1 for far longer than a ``pclk`` period, so even a core reset too short for the APB side to see ends an open read this way.
+If the core is in reset, or ``cfg_lost`` is 1, when a group read starts, or either rises before the read ends, the read ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 within a few ``pclk`` cycles. The core reset and ``cfg_lost`` count from the ``pclk`` cycle in which the APB side sees them. A read whose word reaches the APB side first completes, with the state before the reset. ``cfg_lost`` rises after every core reset and stays 1 for far longer than a ``pclk`` period, so even a core reset too short for the APB side to see ends an open read this way.
+
+A core reset clears the latch. A read that ends with ``apb_pslverr``, or that an APB reset drops, may or may not leave its group latched.
 
 Ordering where requests meet
 ----------------------------
@@ -316,6 +318,8 @@ Ordering where requests meet
      - Either order, decided by the bank's issue stage. The result is exactly that of the two applied one after the other in that order, at any distance.
    * - A group read and marks or scan visits of the group
      - The read returns the state after every operation the bank issued before it and none after it.
+   * - Records of several ports for one bank
+     - The share of the bank that each port gets is free.
    * - Two lanes writing one ingress FIFO in one cycle
      - Both entries are kept, the lower lane first. Lane 1 of a bank can carry a record while lane 0 is idle.
    * - Credits
@@ -335,7 +339,7 @@ A mark that meets no queue, accepted on the edge at the end of cycle 0, and that
 Resets
 ------
 
-A core reset takes effect in the core 6 ``clk`` cycles after ``rst_n`` falls (two synchronizer flops and the registers that bring the reset to the slices and the top's own logic at the same edge), and ``mark_ready`` and ``rate_valid`` are 0 from then on. After ``rst_n`` rises, ``mark_ready`` stays 0 for at least the 128 cycles of SRAM initialization. An APB reset takes effect 3 ``pclk`` cycles after ``presetn`` falls. The ``STATUS`` bits pass two-flop synchronizers, and the first access after an APB reset waits until they have settled.
+A core reset takes effect in the core 6 ``clk`` cycles after ``rst_n`` falls (two synchronizer flops and the registers that bring the reset to the slices and the top's own logic at the same edge), and ``mark_ready`` and ``rate_valid`` are 0 at the seventh rising edge of ``clk`` after ``rst_n`` falls and later. Transfers at earlier edges belong to the time before the reset. After ``rst_n`` rises, ``mark_ready`` stays 0 for at least the 128 cycles of SRAM initialization. An APB reset takes effect 3 ``pclk`` cycles after ``presetn`` falls. The ``STATUS`` bits pass two-flop synchronizers, and the first access after an APB reset waits until they have settled.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +356,8 @@ A core reset takes effect in the core 6 ``clk`` cycles after ``rst_n`` falls (tw
    * - First cycle after a reset ends
      - A mark offered in the first cycle after ``rst_n`` rises is not taken until ``mark_ready`` is 1; it is then taken exactly once.
      - An APB access started in the first ``pclk`` cycle after ``presetn`` rises completes normally.
+
+After an APB reset during the resend pass that follows a core reset, each register in the core holds its value from before the APB reset or its reset value, until software writes it again.
 
 Slice partition ``cce_slice``
 -----------------------------

@@ -140,7 +140,7 @@ Each group keeps two 64-bit words. Word A holds the current and target rates, al
 
 A mark adds its bytes to the congestion sum and to the byte counter. On a quiet group the mark is a fast decrease. The target takes the current rate, the rate drops by alpha/2 of itself, but not below ``RATE_MIN``, and the stage restarts at 0. A group with alpha at 1.0 halves its rate. The update leaves at once and carries the queue of the mark. Any other mark only sets ``marked``.
 
-At every scan visit the alpha timer counts down. When it has run out, alpha moves towards the scaled congestion sum by the gain 2^-``alpha_shift``, which makes alpha an EWMA of congestion, and the sum restarts. The rate timer counts the decrease period in the same way. When it has run out, the group gets a timer decrease with the new alpha if it was marked in the period, and an increase otherwise. An increase leaves the target alone for the first ``fr_stages`` steps (fast recovery), then raises it by ``RATE_AI`` for ``ai_stages`` steps and by ``RATE_HAI`` after that, and in all cases moves the rate halfway to the target, within ``RATE_MIN`` and ``RATE_MAX``. Both timers reload with their period plus the PRBS of the bank masked by ``DITHER``.
+At every scan visit the alpha timer counts down. When it has run out, alpha moves towards the scaled congestion sum by the gain 2^-``alpha_shift``, which makes alpha an EWMA of congestion, and the sum restarts. The rate timer counts the decrease period in the same way. When it has run out, the group gets a timer decrease with the new alpha if it was marked in the period, and an increase otherwise. An increase keeps the target, clamped to ``RATE_MAX``, for the first ``fr_stages`` steps (fast recovery), then raises it by ``RATE_AI`` for ``ai_stages`` steps and by ``RATE_HAI`` after that, and in all cases moves the rate halfway to the target, within ``RATE_MIN`` and ``RATE_MAX``. Both timers reload with their period plus the PRBS of the bank masked by ``DITHER``.
 
 The reload sum is 15 bits wide and wraps, so a period near 0x7FFF with a non-zero ``DITHER`` can reload a small value (0x7FFF + 0x0002 gives 0x0001). The hyper-increase threshold ``fr_stages`` + ``ai_stages`` is held in a register, so a write to ``STAGES`` reaches that comparison one cycle after it reaches the fast-recovery comparison.
 
@@ -235,7 +235,7 @@ Every clock gate is the kit's integrated clock gate behind ``cce_clock_gate``, w
 Resets
 ~~~~~~
 
-Both resets are active low and asynchronous at the pins. Each goes to the data input of a ``cce_sync`` in its domain, and the output of the synchronizer is the reset of that domain. All flops reset synchronously, because the scan flops of ASAP7 have no asynchronous reset. The clock of a domain must therefore run while its reset is asserted. You must hold each reset low for at least four cycles of its own clock.
+Both resets are active low and asynchronous at the pins. Each goes to the data input of a ``cce_sync`` in its domain, and the output of the synchronizer is the reset of that domain. All flops reset synchronously, because the scan flops of ASAP7 have no asynchronous reset. The clock of a domain must therefore run while its reset is asserted. You must hold ``rst_n`` low for at least six ``clk`` cycles, and ``presetn`` for at least four ``pclk`` cycles.
 
 The synchronized core reset passes through further registers so that the datapath of the top (``core_rst_n``) and the slices (``slice_rst_n``, with at least one register near the slices) leave reset on the same edge of ``clk``. Inside the slice this reset is the ``rst_n`` port.
 
@@ -626,7 +626,7 @@ At the onset of congestion every group is quiet, and each slice receives two rec
 Throughput and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The engine must accept at least 99% of an offered 16 records a cycle, 15.84, on uniformly hashed keys, over a steady window after the onset. An abstract queueing model of the windows, the allocator and the credits at full load and four banks a slice accepts 15.91. With one lane per bank and no fallback it accepts 12.4, and with two lanes and no fallback 15.5, because several ports often want one bank in the same cycle. Six banks spread the same load over 48 banks, so two ports want one bank less often.
+The engine must accept at least 99% of an offered 16 records a cycle, 15.84, on uniformly hashed keys with the reset values of ``SCAN``, ``ALPHA_PERIOD`` and ``RATE_PERIOD``, over a steady window after the onset. An abstract queueing model of the windows, the allocator and the credits at full load and four banks a slice accepts 15.91. With one lane per bank and no fallback it accepts 12.4, and with two lanes and no fallback 15.5, because several ports often want one bank in the same cycle. Six banks spread the same load over 48 banks, so two ports want one bank less often.
 
 At full load each bank receives 16/48 = 0.33 records a cycle, and 0.34 in the banks that take 43 of the 256 hash values. With the scan at the reset ``scan_interval`` of 7, a bank is busy in 0.333 + 0.125 = 46% of its cycles.
 
@@ -678,13 +678,13 @@ The budgets of the top are the specification's limits. Delays count from the mea
      - 40%, 308 ps (296 ps at 740 ps)
      - 40%, 308 ps (296 ps)
      - 438 ps
-     - 422 ps
+     - 421 ps
    * - Rate updates
      - ``rate_ready`` in, ``rate_valid``, ``rate_data`` out
      - 45%, 346 ps (333 ps at 740 ps)
      - 45%, 346 ps (333 ps)
      - 400 ps
-     - 385 ps
+     - 384 ps
    * - APB
      - ``apb_*``
      - 50% of 10 ns, 5,000 ps
@@ -696,7 +696,7 @@ The budgets of the top are the specification's limits. Delays count from the mea
      - 50% of their clock
      - 50% of their clock
      - 361 ps on ``clk``
-     - 348 ps on ``clk``
+     - 347 ps on ``clk``
    * - Every port in ``shift``
      - all
      - 50% of 10 ns
@@ -749,18 +749,23 @@ The project sets the budgets of the slice in its own constraints. Each slice por
      - 40%, 308 ps
      -
      - 438 ps
-   * - Scan in ``func``
-     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+   * - Scan enable in ``func``
+     - ``scan_en``
      - 50%, 385 ps
-     - 50%, 385 ps
+     -
      - 361 ps
+   * - Scan chains in ``func``
+     - ``scan_in`` in, ``scan_out`` out
+     - 75%, 577 ps
+     - 75%, 577 ps
+     - 169 ps
    * - Every port in ``shift``
      - all
      - 50% of 10 ns, 5,000 ps
      - 50% of 10 ns, 5,000 ps
      - 4,700 ps
 
-The lanes and the rate stream take the smallest share, because the spine registers of the top abut the west edge and its strip register sits just outside the east edge. The credits go to the credit registers in the spine, and the configuration, the group reads and ``slice_id`` are broadcast along the spine. The reset has the same share, which leaves the slice room for its own reset buffer tree.
+The lanes and the rate stream take the smallest share, because the spine registers of the top abut the west edge and its strip register sits just outside the east edge. The credits go to the credit registers in the spine, and the configuration, the group reads and ``slice_id`` are broadcast along the spine. The reset has the same share, which leaves the slice room for its own reset buffer tree. The scan chains leave three quarters of the period to the top, because the first and last flops of a chain stand next to their pins while the top runs a long wire to them from its south edge.
 
 The constraints of the slice name no driving cell, because its timing views are written from them and the top times its own drivers into those views. Every input has a transition of 20 ps instead and every output a load of 5 fF. A ``BUFx4_ASAP7_75t_L`` driver is added on the inputs only when the slice is signed off alone.
 
