@@ -11,6 +11,8 @@ Case T1 came from trial synthesis at four banks, not from a read, and its record
 
 The last column names the run or bench test that covers each row, and the runs are recorded in runs/. A later change to the architecture is reviewed in the same way and added to this table.
 
+Case U1 came from a failing test after layout. Its fix changed rule 4, and the changed rule was read again in the same way, given only the requirements and the specification's bank pipeline, scan and rate law sections, with a small cycle model of one bank. That read gave U2 to U4.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 36 8 30 20
@@ -120,3 +122,23 @@ The last column names the run or bench test that covers each row, and the runs a
      - medium
      - ``BANKS_PER_SLICE`` = 6: 48 banks, 6,144 groups, 96 SRAMs and 96 lanes, a 24-bit CRC, 13-bit group numbers, 12 scan chains a slice, and every size derived again. The top estimate rises to about 75,000 cells, above its limit (R10).
      - trial synthesis record (*Trial synthesis and the bank count*); synthesis at 6 banks (run synth-6bank, 37,821 cells a slice)
+   * - U1
+     - ``scan_interval`` 3, both periods 0, 0.05 records a port and cycle. Every visit sends an update, so six banks make 1.5 updates a cycle against the one that a stream carries. The update queues fill, steps stay two or more due, and each slot that rule 3 admits goes to a forced step. After about 640 records every ``mark_ready`` stays 0. The same happens at 4 and 5, and in the first round of visits after a core reset at 3 and 4.
+     - high
+     - A forced step takes a slot from a waiting mark only after max(``scan_interval``, 1) marks have issued since the last scan step (rule 4), so the scan slows and the marks keep their share.
+     - ``scan``: fails on the bank before the change, passes after it
+   * - U2
+     - Marks whose groups follow the scan pointer (group g while g is to be visited next) wait for each visit. Each visit resets the count of marks, so at ``scan_interval`` 3 to 7 with a full update queue the marks get a half of the slots, not three quarters or more.
+     - medium
+     - None in the RTL. The ports slow but do not stop, and only traffic that follows the pointer in index order meets it. The specification states the half as the floor for such traffic.
+     - none
+   * - U3
+     - ``scan_interval`` 0 to 2 with every cycle used: marks for the groups just ahead of the scan pointer hold each step under rule 1, and the cycle model showed the scan at 0.286 steps a cycle at 1, where 0.5 fall due.
+     - low
+     - None. Under load 3 or more is required, and there the model lost no step. The specification limits the claim of the full scan rate to 3 or more.
+     - none
+   * - U4
+     - A bank that issues in every cycle gives a group read's slot back to the scan only when it idles, since forced steps come at most every ``scan_interval`` + 1 slots. About one step is dropped for every eight reads at 7.
+     - note
+     - None. Group reads come at APB speed, tens of ``clk`` cycles apart at least, and the specification states it.
+     - none

@@ -156,7 +156,7 @@ Bits that are not listed are read as 0 and ignored on write.
    * - 0
      - 0x1F800
      - ``SCAN``
-     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 a step is always due, so once a mark has taken one slot the scan takes every later one. After a new value reaches the banks, the next step falls due within ``scan_interval`` + 1 cycles.
+     - [7:0] ``scan_interval``: a scan step falls due in each bank every ``scan_interval`` + 1 cycles. Use 3 or more under full load. With 0 a step is always due, so under load the scan takes every other slot. After a new value reaches the banks, the next step falls due within ``scan_interval`` + 1 cycles.
      - 0x0000_0007
    * - 1
      - 0x1F804
@@ -284,7 +284,7 @@ Both reloads in one visit use the same PRBS value. A reload is 15 bits wide, so 
 Scan
 ~~~~
 
-Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue, and a due step also takes the issue slot from marks when two or more steps are due, so the scan keeps its average rate under any load. At most three steps are held due, and a step that falls due while three are held is dropped. The n-th visit of a bank after a core reset (counting from 0) uses the PRBS state after 8(n + 1) steps, so dropped steps do not advance the PRBS. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 9'h000} at every core reset, so every bank of the engine has its own sequence.
+Each bank visits its groups in index order 0, 1, ..., 127, 0, and so on, one visit per scan step. A step falls due every ``scan_interval`` + 1 cycles. Due steps are issued in cycles where the bank has no mark to issue. When two or more steps are due, a step also takes the issue slot from marks, but only after max(``scan_interval``, 1) marks have issued in the bank since its last step. While two or more steps are due, a mark of the group to be visited next waits at the head of its bank's FIFO for that visit. So at ``scan_interval`` 3 or more the scan keeps its average rate while the bank issues in every cycle. When the rate updates outnumber what the stream carries, the scan slows down instead, and of the slots in which a mark waits with two or more steps due, the marks keep at least ``scan_interval``/(``scan_interval`` + 1) (a half at 0), or a half where the marks follow the scan pointer. At most three steps are held due, and a step that falls due while three are held is dropped. The n-th visit of a bank after a core reset (counting from 0) uses the PRBS state after 8(n + 1) steps, so dropped steps do not advance the PRBS. The bank's PRBS is a 15-bit LFSR (x^15 + x^14 + 1, Fibonacci; one step is state = {state[13:0], state[14] ^ state[13]}) that advances 8 steps at every scan step, using the same unrolled construction as the hash. The reloads of a visit use the state after that visit's eight steps. It starts from 0x4D2B XOR {``slice``, ``bank``, 9'h000} at every core reset, so every bank of the engine has its own sequence.
 
 Initialization
 ~~~~~~~~~~~~~~

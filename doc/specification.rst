@@ -81,9 +81,9 @@ Pipeline rules
 1. A scan step or a group read waits at I while any operation of its group is in R, M, X1, X2 or W. Neither of them needs forwarding.
 2. A mark waits at I only while a scan step of its group is in R. A mark that issues while such a scan step is in M, X1, X2 or W takes the new word A of the scan step by bypass, from the W register and from a register that holds word A for one cycle after W. A mark then waits at most one cycle behind a scan step of its group. The bypass is taken at exactly one point for each distance, as the table below gives.
 3. A mark or a scan step issues only while the free entries of the bank's update queue outnumber the marks and scan steps in R, M, X1 and X2. An operation that may queue an update then always finds an entry at the end of X2. Group reads queue no update and are exempt, and a held rate stream cannot hold up an APB access.
-4. I issues the first of the following that the other rules allow: a group read, a forced scan step (two or more steps due), the mark at the head of the FIFO, a due scan step. A cycle in which the head mark has to wait goes to a due scan step. While a group read or a forced scan step is pending, the marks of its own group are held, and marks of other groups can still issue. A hot group can starve neither the scan nor an APB read.
+4. I issues the first of the following that the other rules allow: a group read, a forced scan step, the mark at the head of the FIFO, a due scan step. A scan step is forced when two or more steps are due and at least max(``scan_interval``, 1) marks have issued in the bank since its last scan step. The first forced step after a core reset needs no marks. A cycle in which the head mark has to wait goes to a due scan step. While a group read is pending, or two or more steps are due, a head mark of the group to be read or visited waits, and the marks behind it in the FIFO wait with it. A hot group can starve neither the scan nor an APB read, and the scan can never stop the marks.
 5. A scan visit that ends a decrease period sets ``quiet`` only if ``marked`` is 0, that is, only if no mark other than a fast decrease arrived in the period. The end of a period always leaves ``marked`` at 0. A group that is marked continuously therefore gets one decrease per period, from the timer.
-6. Each slice keeps one written bit for each of the ten configuration registers, and so does the core for ``STATUS``. A core reset clears the bits, and the arrival of a register sets its bit. ``cfg_lost`` is 1 until all ten bits are set, and the APB side sends full passes of all ten registers while it sees ``cfg_lost``. A bank returns its 16 credits only when its SRAMs are initialized and the ``cfg_ready`` of its slice (all ten bits set) is 1. It issues marks and scan steps only after all 16 credits are sent, and its scan interval counter runs only while ``cfg_ready`` is 1.
+6. Each slice keeps one written bit for each of the ten configuration registers, and so does the core for ``STATUS``. A core reset clears the bits, and the arrival of a register sets its bit. ``cfg_lost`` is 1 until all ten bits are set, and the APB side sends full passes of all ten registers while it sees ``cfg_lost``. A bank returns its 16 credits only when its SRAMs are initialized and the ``cfg_ready`` of its slice (all ten bits set) is 1. It issues marks and scan steps only after all 16 credits are sent, and its scan interval counter runs from then on while ``cfg_ready`` is 1.
 
 .. list-table:: Word A for a mark behind a scan step of its group (rule 2)
    :header-rows: 1
@@ -113,11 +113,11 @@ Pipeline rules
 Scan
 ~~~~
 
-A scan step falls due in each bank every ``scan_interval`` + 1 cycles, and at most three are held due. Steps visit the groups of the bank in index order. Rule 4 gives them the idle cycles and takes a slot from the marks when two or more are due. The scan thus keeps its average rate under any load and uses 1/(``scan_interval`` + 1) of the slots of the bank.
+A scan step falls due in each bank every ``scan_interval`` + 1 cycles, and at most three are held due. Steps visit the groups of the bank in index order. Rule 4 gives them the idle cycles, and when two or more are due it takes one slot from the marks after every ``scan_interval`` marks (after every mark at 0). At ``scan_interval`` 3 or more, while the bank issues in every cycle, the scan thus keeps its average rate and uses 1/(``scan_interval`` + 1) of the slots of the bank. At 0 to 2, marks of the groups just ahead of the scan pointer can hold it below that rate, because rule 1 holds a step behind them. Group reads also take slots that a full bank does not give back to the scan.
 
-You must set ``scan_interval`` to 3 or more while the full load of 16 records a cycle is offered. At 0 a step falls due in each cycle, and once a mark has taken a slot, two steps stay due and all later slots go to the scan. At 1 and 2 the scan takes a half and a third of the slots. A bank then still has room on average for its 0.33 records a cycle, but less to drain the bursts that its two lanes bring. At 3 or more at least three quarters of the slots are left to the marks. With the reset value of 7 the scan uses one slot in eight.
+You must set ``scan_interval`` to 3 or more while the full load of 16 records a cycle is offered. At 0 a step falls due in each cycle, so under load the scan takes every other slot. At 1 and 2 the scan takes a half and a third of the slots. A bank then still has room on average for its 0.33 records a cycle, but less to drain the bursts that its two lanes bring. At 3 or more at least three quarters of the slots are left to the marks. With the reset value of 7 the scan uses one slot in eight.
 
-Every end of a decrease period sends an update. With a short ``RATE_PERIOD`` a slice can make 6/(``scan_interval`` + 1) updates a cycle against one that leaves. At ``scan_interval`` below 5 and ``RATE_PERIOD`` at 0, the update queues fill and rule 3 slows the scan below its interval.
+Every end of a decrease period sends an update. With a short ``RATE_PERIOD`` a slice can make 6/(``scan_interval`` + 1) updates a cycle from its visits alone, against the one a cycle that its stream carries, and fast decreases add to them. When the updates outnumber the stream, the update queues fill and rule 3 admits only as many marks and scan steps as the stream drains. In the admitted slots in which a mark waits and two or more steps are due, the marks take at least ``scan_interval``/(``scan_interval`` + 1) and the scan the rest (a half each at 0), as long as the head mark is not of the group to be visited. Marks whose groups follow the scan pointer wait for each visit, so traffic that follows the pointer gets a half of those slots whatever the interval. The scan then runs below its interval, and the mark ports slow down but never stop. With ``RATE_PERIOD`` at 0 this happens at ``scan_interval`` 5 or below at any load. *Throughput and credits* gives what the engine then accepts.
 
 The PRBS of each bank advances eight steps at every scan step. The polynomial is given in *Provins-CCE interface*, section Scan, together with the seed, which differs for each bank of the engine through ``slice_id`` and the bank number.
 
@@ -628,6 +628,8 @@ Throughput and credits
 
 The engine must accept at least 99% of an offered 16 records a cycle, 15.84, on uniformly hashed keys with the reset values of ``SCAN``, ``ALPHA_PERIOD`` and ``RATE_PERIOD``, over a steady window after the onset. An abstract queueing model of the windows, the allocator and the credits at full load and four banks a slice accepts 15.91. With one lane per bank and no fallback it accepts 12.4, and with two lanes and no fallback 15.5, because several ports often want one bank in the same cycle. Six banks spread the same load over 48 banks, so two ports want one bank less often.
 
+With ``RATE_PERIOD`` at 0, so that every scan visit sends an update, the engine accepts 15.98 records a cycle at the reset ``scan_interval`` of 7 and 15.79 at 3, measured over 2,048 cycles from 4,096 cycles after the load starts (testbench runs ``window`` and ``scan``, seed 1). At 3 the update queues stay full, the visits of a group come up to about 1,650 cycles apart instead of 512, and a fast decrease leaves up to about 320 cycles after its mark.
+
 At full load each bank receives 16/48 = 0.33 records a cycle, and 0.34 in the banks that take 43 of the 256 hash values. With the scan at the reset ``scan_interval`` of 7, a bank is busy in 0.333 + 0.125 = 46% of its cycles.
 
 The credit loop, from a grant through the lane, spine, FIFO, issue, credit output and credit return registers back to the counter, is about nine cycles. With up to two credits held back by the grant thresholds, 14 credits over nine cycles allow 1.56 records a cycle into a bank, which is above the one operation a cycle that a bank can issue. The credits limit only a bank that is already full.
@@ -867,7 +869,7 @@ To keep the model exact, the runs give every group a single queue value, so that
    * - ``collide``
      - Marks of one group 1 to 6 cycles apart, from one port and from several, with the scan meeting them at each distance. Checks the updates and, by group read, the final words.
    * - ``core_reset``
-     - A core reset alone in mid-traffic with a non-default configuration, a 4-cycle ``rst_n`` pulse, a second reset during the resend pass, and a mark and an APB access in the first cycle after a reset.
+     - A core reset alone in mid-traffic with a non-default configuration, a 6-cycle ``rst_n`` pulse, a second reset during the resend pass, and a mark and an APB access in the first cycle after a reset.
    * - ``apb_reset``
      - An APB reset alone in mid-traffic, and an access in the first ``pclk`` cycle after it.
    * - ``held_rate``
@@ -877,10 +879,12 @@ To keep the model exact, the runs give every group a single queue value, so that
    * - ``dither``
      - A non-zero ``DITHER`` mask with short periods. The timer updates of different banks must come at different intervals, and the rates must still match the model.
    * - ``scan``
-     - Short equal periods with ``DITHER`` at 0. Increases through the fast-recovery, additive and hyper stages, timer decreases with the EWMA of alpha, and one decrease per period for a group that is marked continuously.
+     - Short equal periods with ``DITHER`` at 0. Increases through the fast-recovery, additive and hyper stages, timer decreases with the EWMA of alpha, and one decrease per period for a group that is marked continuously. Then 0.05 records a port and cycle, from a core reset through the first round of visits at ``scan_interval`` 4, and at ``scan_interval`` 3 with both periods 0 after two rounds: every record must be taken within 200 cycles of being offered, and every fast decrease must leave within 200 cycles of its mark. Last, the full load at ``RATE_PERIOD`` 0 and ``scan_interval`` 3, which prints ``FIGURE records_per_cycle_rate_period_0_scan_3``.
    * - ``hot_group``
      - All 16 ports mark one group for a long time. The scan of its bank and an APB read of the group must complete, and every byte must be counted.
    * - ``apb``
      - Read and write of the ten registers, reset values, ``STATUS``, and error responses on unmapped addresses and on writes to ``STATUS`` and to group state.
+   * - ``window``
+     - Runs of records for one crowded bank, with groups of two marks in other banks, on every port. Then the full load at ``RATE_PERIOD`` 0 with the other registers at reset, which prints ``FIGURE records_per_cycle_rate_period_0``.
 
 Besides the testbench, short scripts of the project cover a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, flat timing across both levels, and a floorplan check of utilization, keep-outs, pin sides, macro orientation, channel width, scan chains and routing layers.

@@ -49,7 +49,7 @@
        event_times.delete();
        missing_reported = 1'b0;
        fast_decreases = 0;
-@@ -199,6 +218,13 @@
+@@ -202,6 +221,13 @@
      int           first_events;
      int           fast_groups;
      longint       slice_start [SLICES];
@@ -63,7 +63,7 @@
  
      function new();
        for (int g = 0; g < GROUPS; g++)
-@@ -244,12 +270,14 @@
+@@ -250,12 +276,14 @@
        fast_groups = 0;
        foreach (slice_start[s])
          slice_start[s] = 0;
@@ -78,7 +78,7 @@
      endfunction
  
      // While a register is on its way both values are accepted
-@@ -262,6 +290,117 @@
+@@ -268,6 +296,117 @@
        return (timing_tolerance > 0) ? timing_tolerance : round_cycles / 3;
      endfunction
  
@@ -127,7 +127,7 @@
 +      grown = (visit.lag_low == NO_LAG) ? 0 : int'(visit.lag_high - visit.lag_low);
 +      if (grown > visit.backlog + PIPE_SLACK)
 +        grown = visit.backlog + PIPE_SLACK;
-+      if (visit.late <= tolerance() + grown)
++      if (visit.late <= tolerance() + late_margin + grown)
 +        return "";
 +      text = $sformatf("scan update of group %04h shown at cycle %0d is %0d cycles late", visit.group, visit.shown,
 +                       visit.late);
@@ -196,7 +196,7 @@
      function void set_uniform(logic [GROUP_BITS-1:0] group);
        groups[group].uniform = 1'b1;
      endfunction
-@@ -413,6 +552,8 @@
+@@ -422,6 +561,8 @@
        bit done;
        bit sent;
        string problem;
@@ -205,15 +205,15 @@
        mark_t mark;
  
        tracker = groups[update.group];
-@@ -422,9 +563,25 @@
+@@ -432,9 +573,25 @@
        if (tracker.events > (first_interval ? 0 : 1) && timing_check) begin
          expected = (tracker.reload + 1) * round_cycles;
          interval = int'(shown - tracker.event_seen);
--        if (interval < expected - tolerance() || interval > expected + tolerance())
+-        if (interval < expected - tolerance() || interval > expected + tolerance() + late_margin)
 +        if (interval < expected - tolerance())
            problem = $sformatf("scan update of group %04h %0d cycles after the last, expected %0d (reload %0d)",
                                update.group, interval, expected, tracker.reload);
-+        else if (interval > expected + tolerance()) begin
++        else if (interval > expected + tolerance() + late_margin) begin
 +          late_visit.group = update.group;
 +          late_visit.bank = bank_index(update.group);
 +          late_visit.late = interval - expected;
@@ -232,7 +232,7 @@
        end
  
        prbs = prbs_at(slice_of(update.group), bank_of(update.group),
-@@ -490,6 +647,8 @@
+@@ -508,6 +665,8 @@
  
        tracker.events++;
        tracker.event_seen = shown;
@@ -241,7 +241,7 @@
        tracker.event_times.push_back(shown);
        tracker.missing_reported = 1'b0;
        tracker.reload = int'(15'(cfg.rate_period + (prbs & cfg.dither)));
-@@ -593,7 +752,9 @@
+@@ -613,7 +772,9 @@
        string text;
        bit stuck;
        settle_until(now);
@@ -252,19 +252,19 @@
        foreach (active_list[i]) begin
          tracker = groups[active_list[i]];
          kept.delete();
-@@ -626,7 +787,8 @@
+@@ -646,7 +807,8 @@
          tracker = groups[g];
          if (tracker.events <= (first_interval ? 0 : 1) || tracker.missing_reported)
            continue;
--        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance();
-+        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance() +
+-        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance() + late_margin;
++        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance() + late_margin +
 +              lag_allowance(tracker, now);
          if (now > due) begin
            tracker.missing_reported = 1'b1;
            return $sformatf("scan update of group %04h missing: last at cycle %0d, reload %0d, due by %0d",
 --- a/tb/cce_tb.sv
 +++ b/tb/cce_tb.sv
-@@ -416,6 +416,7 @@
+@@ -453,6 +453,7 @@
          shown_at[s] = cycle;
        valid_seen[s] = rate_valid[s];
        data_seen[s] = data;

@@ -319,10 +319,32 @@ module cce_bank
     end
   end
 
+  // Count the marks owed before a forced step
+  // A forced step takes a slot from a waiting mark only once max(scan_interval, 1)
+  // marks have issued since the last scan step. While the update queue admits few
+  // operations, steps stay forced, and without this share they would take every
+  // admitted slot and stop the marks for good.
+  logic [7:0] marks_owed;
+  logic       marks_paid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks_owed <= '0;
+      marks_paid <= 1'b1;
+    end else if (issue_scan) begin
+      marks_owed <= (scan_interval == '0) ? 8'd1 : scan_interval;
+      marks_paid <= 1'b0;
+    end else if (issue_mark && !marks_paid) begin
+      marks_owed <= marks_owed - 1'b1;
+      marks_paid <= marks_owed == 8'd1;
+    end
+  end
+
   // Choose the operation to issue
   logic dbg_ready;
   logic scan_ready;
   logic scan_forced;
+  logic scan_first;
   logic mark_blocked;
   logic mark_ready;
   logic issue_valid;
@@ -339,9 +361,10 @@ module cce_bank
                      || scan_forced && scan_index == head_index;
   assign mark_ready = running && head_valid && queue_room && !mark_blocked;
 
+  assign scan_first = scan_forced && marks_paid;
   assign issue_dbg = dbg_ready;
-  assign issue_scan = !dbg_ready && scan_ready && (scan_forced || !mark_ready);
-  assign issue_mark = !dbg_ready && !(scan_forced && scan_ready) && mark_ready;
+  assign issue_scan = !dbg_ready && scan_ready && (scan_first || !mark_ready);
+  assign issue_mark = !dbg_ready && !(scan_first && scan_ready) && mark_ready;
   assign issue_valid = issue_dbg || issue_scan || issue_mark;
 
   always_comb begin

@@ -15,6 +15,13 @@ module cce_tb;
   localparam int LOAD_OWN = 4;
   localparam int PROBES_PER_BANK = 2;
   localparam int SLICE_SPREAD = 16;
+  localparam int LIGHT_WAIT = 200;
+  localparam int LIGHT_FAST = 200;
+  localparam int SHORT_ONSET = 4096;
+  localparam int SHORT_WINDOW = 2048;
+  localparam int SHORT_INTERVAL = 2048;
+  localparam int SHORT_VISIT_WINDOW = 600;
+  localparam int SHORT_CANDIDATES = 4096;
   localparam logic [16:0] UNMAPPED [10] = '{17'h03000, 17'h03804, 17'h0FFFC, 17'h1B008, 17'h1F828, 17'h1F83C,
                                             17'h1F844, 17'h1F900, 17'h1FFFC, 17'h07FF0};
 
@@ -112,6 +119,16 @@ module cce_tb;
   logic [QUEUE_BITS-1:0] hot_queue = '0;
   bit                    watch_ready_fall = 1'b0;
   bit                    ready_fell [MARK_PORTS];
+
+  // Waits of held records and of fast decreases, judged under light load
+  longint                raised_at [MARK_PORTS];
+  bit                    wait_reported [MARK_PORTS];
+  longint                offered_total = 0;
+  int                    wait_limit = 0;
+  int                    wait_max = 0;
+  int                    waits_over = 0;
+  int                    fast_limit = 0;
+  int                    fasts_over = 0;
 
   // Groups owned by one port each, with bursts on the quiet probe groups
   logic [GROUP_BITS-1:0] filler_groups [MARK_PORTS][$];
@@ -335,6 +352,8 @@ module cce_tb;
       if (mark_valid[p] && ready_seen[p]) begin
         accepted_total++;
         accepted_port[p]++;
+        if (cycle - raised_at[p] > wait_max)
+          wait_max = int'(cycle - raised_at[p]);
         if (current[p].tag >= 0) begin
           if (accepted_at.exists(current[p].tag))
             fail($sformatf("bench: offer %0d taken twice", current[p].tag));
@@ -357,6 +376,16 @@ module cce_tb;
         current[p] = offers[p].pop_front();
         mark_valid[p] = 1'b1;
         mark_data[p*MARK_BITS +: MARK_BITS] = current[p].record;
+        raised_at[p] = cycle;
+        wait_reported[p] = 1'b0;
+        offered_total++;
+      end
+      if (wait_limit > 0 && mark_valid[p] && !wait_reported[p] && cycle - raised_at[p] > wait_limit) begin
+        wait_reported[p] = 1'b1;
+        waits_over++;
+        if (waits_over == 1)
+          fail($sformatf("the record offered on port %0d at cycle %0d is not taken after %0d cycles", p, raised_at[p],
+                         wait_limit));
       end
       if (watch_ready_fall && !mark_ready[p])
         ready_fell[p] = 1'b1;
@@ -367,6 +396,7 @@ module cce_tb;
   // Rate streams
   function void take_update(int stream, logic [UPDATE_BITS-1:0] data, longint shown);
     update_t update;
+    string problem;
     update = data;
     if (int'(update.group) == trace_group)
       $display("[%0d] trace: update shown at %0d: %s%s", cycle, shown, update_text(update),
@@ -375,7 +405,14 @@ module cce_tb;
       return;
     if (slice_of(update.group) != stream)
       fail($sformatf("update on stream %0d for group %04h of slice %0d", stream, update.group, slice_of(update.group)));
-    check(model.observe(update, shown));
+    problem = model.observe(update, shown);
+    check(problem);
+    if (problem == "" && fast_limit > 0 && update.kind == KIND_FAST_DECREASE && model.last_latency > fast_limit) begin
+      fasts_over++;
+      if (fasts_over == 1)
+        fail($sformatf("group %04h: fast decrease %0d cycles after its mark, limit %0d", update.group,
+                       model.last_latency, fast_limit));
+    end
     if (probing && probe[update.group])
       watch_probe(update);
   endfunction
@@ -652,11 +689,12 @@ module cce_tb;
     core_live = 1'b1;
   endtask
 
+  // Hold rst_n low for the given number of cycles; the caller raises it at the next falling edge
   task automatic hold_core(int cycles);
     @(negedge clk);
     rst_n = 1'b0;
     core_live = 1'b0;
-    wait_cycles(cycles);
+    wait_cycles(cycles - 1);
   endtask
 
   task automatic wait_ready();
@@ -1217,8 +1255,8 @@ module cce_tb;
     core_reset_cycle(600, 1'b1, 1'b0);
     phase("rate walks after the reset");
     walks(8, 4000);
-    phase("four-cycle rst_n pulse in mid-traffic");
-    core_reset_cycle(4, 1'b0, 1'b0);
+    phase("six-cycle rst_n pulse in mid-traffic");
+    core_reset_cycle(6, 1'b0, 1'b0);
     wait_cycles(200);
     phase("core reset under an open group read, then another during the resend pass");
     core_reset_cycle(30, 1'b0, 1'b1, 1'b1);
@@ -1664,13 +1702,142 @@ module cce_tb;
                     probe_checks[MARK_PORTS - 1], MARK_PORTS - 1));
   endtask
 
+  // Core reset with new register values, written while rst_n is low so that the banks start with them
+  task automatic restart_core(cfg_regs_t regs);
+    hold_core(20);
+    model.late_margin = 0;
+    for (int i = 0; i < CFG_REGS; i++)
+      if (regs[i] != apb_regs[i])
+        write_register(i, regs[i]);
+    core_regs = apb_regs;
+    release_core();
+  endtask
+
+  task automatic wait_mark_ready();
+    longint deadline;
+    deadline = cycle + 30000;
+    while (mark_ready != '1 && cycle < deadline)
+      @(negedge clk);
+    if (mark_ready != '1)
+      fail($sformatf("mark_ready %04h %0d cycles after the core reset", mark_ready, cycle - core_rise));
+    else
+      phase($sformatf("mark_ready rose %0d cycles after the core reset", cycle - core_rise));
+  endtask
+
+  // Each port offers a record with probability 0.05 a cycle and holds it until it is taken. Where every visit queues
+  // an update, the update queue of a bank stays full and admits an operation only when the round robin of its slice
+  // takes an update from it, once in six cycles or a little more behind the fast decreases of other banks. Marks get
+  // at least three of every four admitted slots in which a scan step also waits, so a full ingress FIFO of 16 marks
+  // issues within 16 x 4/3 x 6 = 128 cycles. A fast decrease then leaves behind at most seven queued updates, 42
+  // cycles, on top of the 14 of an idle engine, 184 cycles in all. A record waits at its port only while its window
+  // is full, which needs the FIFOs of its banks full as well. Both limits are 200 cycles.
+  task automatic light_load(bit first_round, int cycles);
+    longint taken;
+    longint offered;
+    longint start;
+    taken = accepted_total;
+    offered = offered_total;
+    start = cycle;
+    wait_max = 0;
+    waits_over = 0;
+    fasts_over = 0;
+    model.clear_figures();
+    wait_limit = LIGHT_WAIT;
+    fast_limit = LIGHT_FAST;
+    bytes_max = 255;
+    load_percent = 5;
+    load_mode = LOAD_RANDOM;
+    if (first_round)
+      wait_initial_round();
+    wait_cycles(cycles);
+    load_mode = LOAD_NONE;
+    wait_ports_idle(LIGHT_WAIT);
+    wait_cycles(LIGHT_FAST);
+    phase($sformatf("%0d records offered and %0d taken in %0d cycles, longest wait %0d cycles", offered_total - offered,
+                    accepted_total - taken, cycle - start, wait_max));
+    phase($sformatf("%0d fast decreases, latency max %0d mean %.1f; scan updates of a group up to %0d cycles apart",
+                    model.fast_count, model.latency_max,
+                    real'(model.latency_sum) / real'(model.fast_count > 0 ? model.fast_count : 1), longest_interval()));
+    if (accepted_total - taken != offered_total - offered)
+      fail($sformatf("%0d records offered under light load, %0d taken", offered_total - offered,
+                     accepted_total - taken));
+    if (waits_over > 0 || fasts_over > 0)
+      phase($sformatf("%0d records waited over %0d cycles, %0d fast decreases came over %0d cycles after their mark",
+                      waits_over, LIGHT_WAIT, fasts_over, LIGHT_FAST));
+    wait_limit = 0;
+    fast_limit = 0;
+    check(model.final_check(cycle));
+  endtask
+
+  function longint longest_interval();
+    longint longest;
+    longest = 0;
+    foreach (model.groups[g])
+      for (int k = 1; k < model.groups[g].event_times.size(); k++)
+        if (model.groups[g].event_times[k] - model.groups[g].event_times[k - 1] > longest)
+          longest = model.groups[g].event_times[k] - model.groups[g].event_times[k - 1];
+    return longest;
+  endfunction
+
+  // Full uniform load with RATE_PERIOD 0 from a core reset, the other registers at their reset values but SCAN
+  task automatic short_period_load(int scan, string figure);
+    cfg_regs_t regs;
+    longint taken;
+    longint half;
+    real per_cycle;
+    regs = reset_regs();
+    regs[CFG_SCAN] = 32'(scan);
+    regs[CFG_RATE_PERIOD] = 32'h0;
+    restart_core(regs);
+
+    // Release the groups of earlier phases, so that the keys spread over every group
+    foreach (reserved[g])
+      reserved[g] = 1'b0;
+
+    // Relax the tracker for this load. The fast decreases of the onset leave first and hold the scan back, and at
+    // scan interval 3 the visits alone need more of each stream than there is, so the visits of a group come up to
+    // about 1,700 cycles apart at either interval. Allow 2,048. Marks can issue some 450 cycles after they are taken,
+    // and a window of 600 cycles for the order of marks around a visit covers that while the states of a group stay
+    // within 4,096. The byte counts, which no update shows, differ between the orders.
+    model.late_margin = SHORT_INTERVAL - model.round_cycles - model.tolerance();
+    model.visit_window = SHORT_VISIT_WINDOW;
+    model.candidate_limit = SHORT_CANDIDATES;
+    wait_ready();
+    wait_initial_round();
+
+    // Measure once the fast decreases of the onset, one for every group, have left. They hold the streams for about
+    // 2,000 cycles at scan interval 7 and 3,000 at 3, and the records taken rise until then.
+    phase("full load");
+    model.clear_figures();
+    bytes_max = 255;
+    load_mode = LOAD_FULL;
+    wait_cycles(SHORT_ONSET);
+    taken = accepted_total;
+    wait_cycles(SHORT_WINDOW / 2);
+    half = accepted_total - taken;
+    wait_cycles(SHORT_WINDOW / 2);
+    per_cycle = real'(accepted_total - taken) / real'(SHORT_WINDOW);
+    phase($sformatf("steady window: %0d records in %0d cycles, %0d in its first half", accepted_total - taken,
+                    SHORT_WINDOW, half));
+    $display("FIGURE %s %.3f", figure, per_cycle);
+    drain();
+    check(model.final_check(cycle));
+    phase($sformatf("fast decrease latency max %0d over %0d; scan updates of a group up to %0d cycles apart",
+                    model.latency_max, model.fast_count, longest_interval()));
+    phase($sformatf("up to %0d states of one group", model.candidates_max));
+    model.visit_window = 1000;
+    model.candidate_limit = MAX_CANDIDATES;
+  endtask
+
   task automatic test_scan();
     logic [GROUP_BITS-1:0] chosen [24];
     int scripts [5][8];
     int finished;
     int fast;
     int timer;
-    watchdog_limit = 40000;
+    cfg_regs_t regs;
+    longint ready_at;
+    watchdog_limit = 50000;
     scripts[0] = '{2, 1, 1, 1, 1, 1, 1, 1};
     scripts[1] = '{1, 0, 0, 0, 0, 0, 0, 0};
     scripts[2] = '{2, 0, 0, 0, 0, 3, 0, 0};
@@ -1717,6 +1884,33 @@ module cce_tb;
     sweep_visits(2);
     own_groups_load(2200);
     check(model.final_check(cycle));
+
+    // Both timers start at 0, so the first visit of every group sends an update, 1.2 a cycle for each slice
+    phase("core reset at scan interval 4, light load from the rise of mark_ready through the first round");
+    regs = reset_regs();
+    regs[CFG_SCAN] = 32'd4;
+    restart_core(regs);
+    wait_mark_ready();
+    light_load(1'b1, 300);
+
+    // Every visit now sends an update, 1.5 a cycle for each slice. The stream takes one a cycle from the six banks,
+    // fast decreases first, so a round takes some 6 x 128 / 0.9 = 850 cycles against 512. Late visits are allowed
+    // one more round.
+    phase("core reset at scan interval 3 with both periods 0, light load after two rounds");
+    regs[CFG_SCAN] = 32'd3;
+    regs[CFG_ALPHA_PERIOD] = 32'd0;
+    regs[CFG_RATE_PERIOD] = 32'd0;
+    restart_core(regs);
+    model.late_margin = model.round_cycles;
+    wait_mark_ready();
+    ready_at = cycle;
+    wait_initial_round();
+    while (cycle < ready_at + 2 * model.round_cycles)
+      @(negedge clk);
+    light_load(1'b0, 3000);
+
+    phase("core reset at RATE_PERIOD 0 and scan interval 3");
+    short_period_load(3, "records_per_cycle_rate_period_0_scan_3");
   endtask
 
   function int free_groups(int bank);
@@ -1774,7 +1968,7 @@ module cce_tb;
   endtask
 
   task automatic test_window();
-    watchdog_limit = 20000;
+    watchdog_limit = 30000;
     start_engine(config_of(7, 16'h7FFF, 0));
     foreach (queue_next[p])
       queue_next[p] = QUEUE_BITS'(16 * p);
@@ -1782,6 +1976,9 @@ module cce_tb;
     window_patterns(80, 8);
     drain();
     check(model.final_check(cycle));
+
+    phase("core reset at RATE_PERIOD 0");
+    short_period_load(7, "records_per_cycle_rate_period_0");
   endtask
 
   task automatic test_hot_group();

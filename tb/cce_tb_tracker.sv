@@ -183,9 +183,11 @@ package cce_tb_tracker;
     int           read_margin;
     int           settle_age;
     int           max_branches;
+    int           candidate_limit;
     bit           timing_check;
     bit           first_interval;
     int           timing_tolerance;
+    int           late_margin;
     bit           timers_strict;
 
     // Figures
@@ -194,6 +196,7 @@ package cce_tb_tracker;
     int           latency_max;
     int           latency_min;
     int           last_latency;
+    int           candidates_max;
     int           update_count;
     int           event_count;
     int           first_events;
@@ -212,10 +215,12 @@ package cce_tb_tracker;
       read_margin = 64;
       settle_age = 1200;
       max_branches = 20000;
+      candidate_limit = MAX_CANDIDATES;
       changing = 1'b0;
       timing_check = 1'b1;
       first_interval = 1'b1;
       timing_tolerance = 0;
+      late_margin = 0;
       timers_strict = 1'b1;
       clear_figures();
     endfunction
@@ -226,6 +231,7 @@ package cce_tb_tracker;
       latency_max = 0;
       latency_min = 1 << 30;
       last_latency = 0;
+      candidates_max = 0;
       update_count = 0;
       event_count = 0;
     endfunction
@@ -364,9 +370,11 @@ package cce_tb_tracker;
           end
         end
       end
-      if (next.size() > MAX_CANDIDATES) begin
-        next = next[0:MAX_CANDIDATES-1];
-        problem = $sformatf("bench: group %04h has more than %0d possible states", update.group, MAX_CANDIDATES);
+      if (next.size() > candidates_max)
+        candidates_max = next.size();
+      if (next.size() > candidate_limit) begin
+        next = next[0:candidate_limit-1];
+        problem = $sformatf("bench: group %04h has more than %0d possible states", update.group, candidate_limit);
       end
       if (next.size() == 0) begin
         if (!sample_set)
@@ -401,6 +409,7 @@ package cce_tb_tracker;
       candidate trial;
       update_t predicted;
       update_t sample;
+      cfg_t visit_cfg;
       logic [PRBS_BITS-1:0] prbs;
       int low [MARK_PORTS];
       int high [MARK_PORTS];
@@ -418,11 +427,12 @@ package cce_tb_tracker;
       tracker = groups[update.group];
       problem = "";
 
-      // Check the visit falls when the timers say, within a third of a round unless a test sets the margin
+      // Check the visit falls when the timers say, within a third of a round unless a test sets the margin. A test
+      // whose update queues hold the scan back allows late visits a further late_margin.
       if (tracker.events > (first_interval ? 0 : 1) && timing_check) begin
         expected = (tracker.reload + 1) * round_cycles;
         interval = int'(shown - tracker.event_seen);
-        if (interval < expected - tolerance() || interval > expected + tolerance())
+        if (interval < expected - tolerance() || interval > expected + tolerance() + late_margin)
           problem = $sformatf("scan update of group %04h %0d cycles after the last, expected %0d (reload %0d)",
                               update.group, interval, expected, tracker.reload);
       end
@@ -464,9 +474,17 @@ package cce_tb_tracker;
               end
               trial.applied[l] = pick[l];
             end
-            trial.state.b.alpha_timer = '0;
+            // Count the alpha timer down over the visits that sent no update, unless equal periods keep it with
+            // the rate timer. An alpha event on such a visit would leave the marks around it unordered.
+            visit_cfg = (c == 0) ? cfg : cfg_next;
             trial.state.b.rate_timer = '0;
-            sent = apply_visit(trial.state, update.group, prbs, c == 0 ? cfg : cfg_next, predicted);
+            if (visit_cfg.alpha_period == visit_cfg.rate_period)
+              trial.state.b.alpha_timer = '0;
+            else if (int'(trial.state.b.alpha_timer) >= tracker.reload)
+              trial.state.b.alpha_timer -= TIMER_BITS'(tracker.reload);
+            else
+              return $sformatf("bench: group %04h had an alpha event on a visit without an update", update.group);
+            sent = apply_visit(trial.state, update.group, prbs, visit_cfg, predicted);
             if (!sample_set) begin
               sample = predicted;
               sample_set = 1'b1;
@@ -507,9 +525,11 @@ package cce_tb_tracker;
         return $sformatf("scan update mismatch: got %s, expected %s; %s", update_text(update),
                          update_text(sample), describe(tracker));
       end
-      if (next.size() > MAX_CANDIDATES) begin
-        next = next[0:MAX_CANDIDATES-1];
-        problem = $sformatf("bench: group %04h has more than %0d possible states", update.group, MAX_CANDIDATES);
+      if (next.size() > candidates_max)
+        candidates_max = next.size();
+      if (next.size() > candidate_limit) begin
+        next = next[0:candidate_limit-1];
+        problem = $sformatf("bench: group %04h has more than %0d possible states", update.group, candidate_limit);
       end
       tracker.cands = next;
       tracker.keep_for_read();
@@ -626,7 +646,7 @@ package cce_tb_tracker;
         tracker = groups[g];
         if (tracker.events <= (first_interval ? 0 : 1) || tracker.missing_reported)
           continue;
-        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance();
+        due = tracker.event_seen + longint'(tracker.reload + 1) * round_cycles + tolerance() + late_margin;
         if (now > due) begin
           tracker.missing_reported = 1'b1;
           return $sformatf("scan update of group %04h missing: last at cycle %0d, reload %0d, due by %0d",
