@@ -3,8 +3,12 @@
 # Repair on extracted routes
 # laypnr's repair_routed_timing sizes and buffers on extracted parasitics, routes the
 # changed nets again and undoes a round that loses. The setup margin is the slack that its
-# rounds aim for.
-proc repair_routed {rcx_rules hold_margin {setup_margin 0}} {
+# rounds aim for. With keep_logic set, set_opt_config -keep_logic 1 limits the rounds to
+# sizes, Vt flavours and buffers.
+proc repair_routed {rcx_rules hold_margin {setup_margin 0} {keep_logic 0}} {
+  if {$keep_logic} {
+    set_opt_config -keep_logic 1
+  }
   repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin \
     -setup_margin $setup_margin
 }
