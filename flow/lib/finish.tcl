@@ -13,6 +13,37 @@ set_propagated_clock [all_clocks]
 source $rc_script
 file mkdir $report_dir
 
+# Close the last misses on the extracted routes
+# A level that sets closure_setup_margin gets one more routed repair before the fill. Like
+# the timing ECO round, it only sizes cells, swaps Vt flavours and adds buffers, and it mends
+# only hold ends that fail.
+if {[info exists closure_setup_margin]} {
+  if {![llength [info procs repair_routed]]} {
+    error "finish: the tool hooks offer no repair_routed"
+  }
+  if {[info exists repair_area_price] && [llength [info procs set_area_price]]} {
+    set_area_price $repair_area_price
+  }
+  set_dont_use $dont_use
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  set start_count [llength [[ord::get_db_block] getInsts]]
+
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $report_dir/closure_start.spef
+  read_spef $report_dir/closure_start.spef
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+  write_corner_timing_report $report_dir/closure_start_timing.rpt propagated "extracted parasitics, before the closing repair"
+
+  repair_routed $rcx_rules -0.01 $closure_setup_margin 1
+
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $report_dir/closure_repaired.spef
+  read_spef $report_dir/closure_repaired.spef
+  recover_slvt 1e9 $slvt_max_percent
+  puts "finish: closing repair, $start_count instances before and [llength [[ord::get_db_block] getInsts]] after"
+}
+
 # Fill every row
 filler_placement -prefix FILLER_ $fill_cells
 global_connect
