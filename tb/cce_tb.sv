@@ -1377,6 +1377,10 @@ module cce_tb;
     watchdog_limit = 40000;
     model.visit_window = 1500;
     model.settle_age = 2000;
+
+    // Allow more states of a group. While the streams are held, marks and late visits of one group pile up,
+    // and the byte counts of their orders, which no update shows, gave more than 256 states of group 0e54.
+    model.candidate_limit = SHORT_CANDIDATES;
     model.timing_tolerance = 900;
     model.timers_strict = 1'b0;
     model.read_margin = 1200;
