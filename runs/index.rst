@@ -536,6 +536,138 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, DRC passes
      - 134,389
      - 717.55 x 358.02
+   * - bench-scan-1
+     - c9f0872
+     - testbench
+     - scan and window runs on the bank before and after the change to rule 4 (Verilator, seeds 1 to 7): the old bank stops every mark port at scan_interval 3 with both periods 0; the new one takes every record, 15.981 records a cycle at RATE_PERIOD 0 and 15.794 at scan_interval 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-6
+     - c9f0872
+     - slice / top
+     - rebuilt from an empty build folder after the change to rule 4, routed, filled, GDS; the top misses setup at 769 ps
+     - +14.0 / -5.82
+     - 0 / -16.5
+     - +14.0 / +5.6
+     - 0 / 60 tracks
+     - 0 / 0
+     - 52,840 / 125,802
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - close-1
+     - c9f0872
+     - top
+     - probe: the timing ECO's repair at 769 ps on the finished top of route-6, outside the flow
+     - +23.94
+     - 0
+     - +5.63
+     - not rerouted globally
+     - 0
+     - 125,982
+     - 717.55 x 358.02
+   * - route-6
+     - d1519d8
+     - top
+     - finish stage with the closing repair (1.07% of the instances), routed-level checks, gate and equivalence pass
+     - +23.95
+     - 0
+     - +5.63
+     - 60 tracks
+     - 0
+     - 125,982
+     - 717.55 x 358.02
+   * - flat-3
+     - d1519d8
+     - top with the slices, 769 ps and 740 ps
+     - flat timing in both modes at SS and FF
+     - +23.95 / +6.15 (func SS)
+     - 0
+     - +5.63 / +5.59 (func FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - eco-3
+     - d1519d8
+     - slice / top at 740 ps
+     - the timing ECO round on the route-6 databases
+     - +10.75 / +6.82
+     - 0 / 0
+     - +14.0 / +5.6
+     - not rerouted globally
+     - 0 / 0
+     - 52,852 / 125,990 start
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-slice-7
+     - d1519d8
+     - slice
+     - full sign-off run (6 jobs), stopped by hand after 41 minutes: every reported check passed, coverage failed on held_rate (more than 256 states of a group in the coverage build); the raised slice's run beside it (signoff-slice-eco-4) was stopped with it
+     - passed (its report was overwritten by signoff-slice-8)
+     - 0
+     - passed
+     - 0
+     - 0 router
+     - 52,840
+     - 147.91 x 120.96
+   * - signoff-slice-8
+     - 408f074
+     - slice
+     - full sign-off run (6 jobs, --record): SIGNOFF PASS, 27 checks pass
+     - +9.9 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,840
+     - 147.91 x 120.96
+   * - signoff-slice-eco-5
+     - 408f074
+     - slice at 740 ps
+     - full sign-off run with the testbench patch (4 jobs, --record): SIGNOFF PASS, 28 checks pass
+     - +7.0 (sign-off)
+     - 0
+     - +13.3 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 52,852
+     - 147.91 x 120.96
+   * - ci-13
+     - 408f074
+     - slice / top, with the ECO (4 threads, clean clone)
+     - all CI checks pass in 57 minutes beside two slice sign-off runs; top coverage 99.05% / 97.78%, mutants 100% / 90%
+     - +14.0 / +23.95; ECO +10.75 / +6.82
+     - 0 / 0
+     - +14.0 / +5.6
+     - 0 / 60 tracks
+     - 0 / 0
+     - 52,840 / 125,982
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - top-slack-2
+     - 408f074
+     - top
+     - the sign-off command's slack and electrical checks alone (--only, 2 jobs): both pass; SIGNOFF PARTIAL, no verdict
+     - +14.1 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - not judged
+     - not judged
+     - 125,982
+     - 717.55 x 358.02
+   * - top-eco-slack-2
+     - 408f074
+     - top at 740 ps
+     - the sign-off command's slack and electrical checks alone (--only, 3 jobs): electrical passes, slack fails on 2 lane inputs of slice 7; SIGNOFF FAIL, no full run
+     - -1.06 (sign-off)
+     - -1.43 (sign-off)
+     - +3.1 (sign-off)
+     - not judged
+     - not judged
+     - 125,982
+     - 717.55 x 358.02
 
 Records
 -------
@@ -558,3 +690,4 @@ Records
 - Top sign-off of route-4 and the scan enable tree
 - Tests for the surviving mutants
 - Timing ECO at 1.35 GHz
+- Mark ports stopped by forced scan steps, and the layouts after the fix

@@ -1,32 +1,36 @@
 name,figure,value
 cce_slice,bench_fast_decrease_cycles,15
-cce_slice,bench_records_per_cycle,15.976
-cce_slice,cell_area_um2,8273.61
+cce_slice,bench_records_per_cycle,15.977
+cce_slice,bench_records_per_cycle_rate_period_0,15.981
+cce_slice,bench_records_per_cycle_rate_period_0_scan_3,15.794
+cce_slice,cell_area_um2,8341.84
 cce_slice,core_area_um2,17314.6
 cce_slice,die_area_um2,17890.7
 cce_slice,excepted_endpoints,0
 cce_slice,exceptions,2
-cce_slice,hold_slack_ns,0.013306
+cce_slice,hold_slack_ns,0.013254
 cce_slice,period_ns,0.769
-cce_slice,power_mw,127.757
-cce_slice,setup_slack_ns,0.011382
-cce_slice,synth_cells,37809
-cce_slice,timed_endpoints,46194
-cce_slice,wire_length_um,337382
+cce_slice,power_mw,127.364
+cce_slice,setup_slack_ns,0.009912
+cce_slice,synth_cells,38343
+cce_slice,timed_endpoints,46424
+cce_slice,wire_length_um,338887
 cce_slice_eco,bench_fast_decrease_cycles,15
-cce_slice_eco,bench_records_per_cycle,15.97
-cce_slice_eco,cell_area_um2,8273.51
+cce_slice_eco,bench_records_per_cycle,15.976
+cce_slice_eco,bench_records_per_cycle_rate_period_0,15.979
+cce_slice_eco,bench_records_per_cycle_rate_period_0_scan_3,15.669
+cce_slice_eco,cell_area_um2,8341.83
 cce_slice_eco,core_area_um2,17314.6
 cce_slice_eco,die_area_um2,17890.7
 cce_slice_eco,excepted_endpoints,0
 cce_slice_eco,exceptions,2
-cce_slice_eco,hold_slack_ns,0.013304
+cce_slice_eco,hold_slack_ns,0.013254
 cce_slice_eco,period_ns,0.74
-cce_slice_eco,power_mw,131.783
-cce_slice_eco,setup_slack_ns,0.008208
-cce_slice_eco,synth_cells,37809
-cce_slice_eco,timed_endpoints,46194
-cce_slice_eco,wire_length_um,337386
+cce_slice_eco,power_mw,131.445
+cce_slice_eco,setup_slack_ns,0.006997
+cce_slice_eco,synth_cells,38343
+cce_slice_eco,timed_endpoints,46424
+cce_slice_eco,wire_length_um,338890
 cce_top,bench_fast_decrease_cycles,15
 cce_top,bench_records_per_cycle,15.976
 cce_top,cell_area_um2,17706
