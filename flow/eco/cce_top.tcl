@@ -25,6 +25,15 @@ set repair_area_price 10
 set eco_setup_margin 10
 set hold_margin -0.01
 
+# Launch registers
+# Sign-off's extraction read the long buffered lane wires to the far slices up to 11 ps slower
+# than the flow's (top-eco-slack-2: -1.1 ps at u_slice_7/mark_valid[1], +6.8 ps in the flow),
+# and the repair had nothing left to size there. An SLVT launch register gains about 14 ps at
+# SS and costs about 5 ps of hold at FF, so registers under 20 ps of setup slack with more than
+# 15 ps of hold slack are swapped.
+set register_vt_setup_slack 20
+set register_vt_hold_slack 15
+
 # Limits of the round
 set slvt_max_percent 24.5
 set eco_max_changed_percent 4

@@ -60,8 +60,43 @@ if {![llength [info procs repair_eco]]} {
 }
 repair_eco $rcx_rules $hold_margin $eco_setup_margin
 
-# Hold SLVT to its share
+# Swap the launch registers of tight paths to SLVT
+# Scan flops are off the repair's list, so a register that drives a long buffered wire keeps
+# its LVT clock-to-output. Each one whose worst setup slack is under the level's bound, and
+# whose hold slack can spare the faster output, takes its SLVT twin of the same footprint.
 extract_for_timing $report_dir/eco_repaired.spef
+if {[info exists register_vt_setup_slack]} {
+  set swapped_registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDFH*_ASAP7_75t_L [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set setup ""
+    set hold ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin_setup [get_property $pin slack_max]
+      set pin_hold [get_property $pin slack_min]
+      if {$setup eq "" || $pin_setup < $setup} {
+        set setup $pin_setup
+      }
+      if {$hold eq "" || $pin_hold < $hold} {
+        set hold $pin_hold
+      }
+    }
+    if {$setup ne "" && $setup < $register_vt_setup_slack && $hold > $register_vt_hold_slack} {
+      replace_cell [$inst getName] [regsub {_L$} [$master getName] {_SL}]
+      incr swapped_registers
+    }
+  }
+  puts "eco: $swapped_registers launch registers swapped to SLVT"
+}
+
+# Hold SLVT to its share
 recover_slvt 1e9 $slvt_max_percent
 
 # Count what the round changed
