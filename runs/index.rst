@@ -668,6 +668,28 @@ Each run that decided something has a record on this page's list. Setup figures 
      - not judged
      - 125,982
      - 717.55 x 358.02
+   * - eco-4
+     - 51564d5
+     - slice / top at 740 ps
+     - the timing ECO round with SLVT launch registers at the top (349 swapped); the slice's round gives the same database as eco-3
+     - +10.75 / +8.94
+     - 0 / 0
+     - +14.0 / +5.6
+     - not rerouted globally
+     - 0 / 0
+     - 52,852 / 125,990 start, 1,787 changed (1.42%) at the top
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - flat-eco-4
+     - 51564d5
+     - top with the slices at 740 ps
+     - flat timing in both modes at SS and FF on eco-4
+     - +8.29 (func SS)
+     - 0
+     - +5.59 (func FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
