@@ -881,7 +881,7 @@ To keep the model exact, the runs give every group a single queue value, so that
    * - ``scan``
      - Short equal periods with ``DITHER`` at 0. Increases through the fast-recovery, additive and hyper stages, timer decreases with the EWMA of alpha, and one decrease per period for a group that is marked continuously. Then 0.05 records a port and cycle, from a core reset through the first round of visits at ``scan_interval`` 4, and at ``scan_interval`` 3 with both periods 0 after two rounds: every record must be taken within 200 cycles of being offered, and every fast decrease must leave within 200 cycles of its mark. Last, the full load at ``RATE_PERIOD`` 0 and ``scan_interval`` 3, which prints ``FIGURE records_per_cycle_rate_period_0_scan_3``.
    * - ``hot_group``
-     - All 16 ports mark one group for a long time. The scan of its bank and an APB read of the group must complete, and every byte must be counted.
+     - From the core reset at ``scan_interval`` 3, bank s of slice s (s from 0 to 5) gets a mark in every slot, on groups at the end of the bank that the scan reaches last. Each busy bank's first scan update must leave within 48 cycles of ``mark_ready`` rising: 16 for the credits, 2 x (``scan_interval`` + 1) until two steps are due, 8 from issue to ``rate_valid`` and 16 for the slice's stream. Then all 16 ports mark one group for a long time. The scan of its bank and an APB read of the group must complete, and every byte must be counted.
    * - ``apb``
      - Read and write of the ten registers, reset values, ``STATUS``, and error responses on unmapped addresses and on writes to ``STATUS`` and to group state.
    * - ``window``

@@ -118,6 +118,7 @@ module cce_tb;
   logic [BYTES_BITS-1:0] hot_bytes = '0;
   logic [QUEUE_BITS-1:0] hot_queue = '0;
   bit                    watch_ready_fall = 1'b0;
+  bit                    busy_checked = 1'b0;
   bit                    ready_fell [MARK_PORTS];
 
   // Waits of held records and of fast decreases, judged under light load
@@ -1985,6 +1986,83 @@ module cce_tb;
     short_period_load(7, "records_per_cycle_rate_period_0");
   endtask
 
+  // Bank s of slice s, for s from 0 to 5, each port on its own group at the end of the bank, which the scan reaches
+  // last. No mark then waits, and two or three ports keep the FIFO from running dry.
+  task automatic busy_banks_load();
+    logic [GROUP_BITS-1:0] group;
+    for (int p = 0; p < MARK_PORTS; p++) begin
+      filler_groups[p].delete();
+      ready_probes[p].delete();
+      burst_left[p] = 0;
+      queue_next[p] = QUEUE_BITS'(16 * p);
+      group = make_group(p % BANKS_PER_SLICE, p % BANKS_PER_SLICE, GROUPS_PER_BANK - 1 - p / BANKS_PER_SLICE);
+      reserved[group] = 1'b1;
+      filler_groups[p].push_back(group);
+    end
+    load_mode = LOAD_OWN;
+  endtask
+
+  // First scan updates of index 0 in the given banks, as cycles after a start, or "none"
+  function string first_updates(logic [GROUP_BITS-1:0] groups [$], longint start);
+    longint low;
+    longint high;
+    longint seen;
+    int found;
+    found = 0;
+    foreach (groups[i])
+      if (model.groups[groups[i]].events > 0) begin
+        seen = model.groups[groups[i]].event_times[0] - start;
+        low = (found == 0 || seen < low) ? seen : low;
+        high = (found == 0 || seen > high) ? seen : high;
+        found++;
+      end
+    if (found == 0)
+      return "none";
+    return $sformatf("%0d to %0d cycles in %0d banks", low, high, found);
+  endfunction
+
+  // The first forced scan step after a core reset needs no marks, so a bank that issues a mark in every slot must still
+  // send its first scan update soon after two steps fall due. Counted from the rise of mark_ready, the bank sends its
+  // other credits one a cycle and starts within 16 cycles, two steps are due 2 x (scan_interval + 1) cycles later, the
+  // forced step reaches rate_valid 8 cycles after I, and up to 16 more go to the bank's own fast decreases and to the
+  // other banks of the slice, which the arbiter takes in turn.
+  task automatic busy_start_check();
+    logic [GROUP_BITS-1:0] busy [$];
+    logic [GROUP_BITS-1:0] idle [$];
+    longint rise;
+    longint taken;
+    int bound;
+    int count;
+    while (core_rise == 0 || ready_rise < core_rise)
+      @(negedge clk);
+    rise = ready_rise;
+    taken = accepted_total;
+    bound = 16 + 2 * (int'(model.cfg.scan_interval) + 1) + 8 + 16;
+    phase($sformatf("mark_ready rose, bank s of slice s busy for s from 0 to 5, first scan updates due in %0d cycles",
+                    bound));
+    for (int b = 0; b < BANKS_PER_SLICE; b++) begin
+      busy.push_back(make_group(b, b, 0));
+      idle.push_back(make_group(6, b, 0));
+    end
+    do begin
+      @(negedge clk);
+      count = 0;
+      foreach (busy[i])
+        if (model.groups[busy[i]].events > 0)
+          count++;
+    end while (count < busy.size() && cycle < rise + bound);
+    load_mode = LOAD_NONE;
+    foreach (busy[i])
+      if (model.groups[busy[i]].events == 0)
+        fail($sformatf("bank %0d.%0d, kept busy with marks, sent no scan update within %0d cycles of mark_ready rising",
+                       slice_of(busy[i]), bank_of(busy[i]), bound));
+
+    // The idle banks of slice 6 issue their first step as soon as it is due
+    phase($sformatf("%0d records taken; first scan updates after the rise: busy %s, idle %s", accepted_total - taken,
+                    first_updates(busy, rise), first_updates(idle, rise)));
+    busy_checked = 1'b1;
+  endtask
+
   task automatic test_hot_group();
     logic [GROUP_BITS-1:0] hot;
     logic [GROUP_BITS-1:0] neighbour;
@@ -1992,7 +2070,17 @@ module cce_tb;
     longint taken;
     watchdog_limit = 40000;
     model.read_margin = 600;
+
+    // Busy banks from the first cycle that marks are taken after the core reset
+    busy_banks_load();
+    fork
+      busy_start_check();
+    join_none
     start_engine(config_of(3, long_period(11), 0));
+    while (!busy_checked)
+      @(negedge clk);
+    wait_ports_idle(2000);
+
     hot = random_group_in(3, 1);
     do
       neighbour = make_group(3, 1, urand(0, GROUPS_PER_BANK - 1));
