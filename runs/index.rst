@@ -690,6 +690,50 @@ Each run that decided something has a record on this page's list. Setup figures 
      - n/a
      - n/a
      - n/a
+   * - top-eco-slack-3
+     - 343f9f4
+     - top at 740 ps
+     - the sign-off command's slack, electrical and frozen checks alone (--only, 1 job, beside signoff-top-10): all pass but the pending row of the old miss, which was then removed; SIGNOFF FAIL on that row, no full run
+     - +7.75 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - not judged
+     - not judged
+     - 125,982
+     - 717.55 x 358.02
+   * - mutants-6
+     - 3813671 (testbench)
+     - slice / top
+     - the sign-off command's lock, design, bench and mutant checks (--only, 3 jobs) on the testbench with the busy-bank phase of hot_group: slice mutants 96.7% / 90% (survivors 22, 91, 96), top 100% / 90% (survivors 94, 101), 12 of 12 runs pass at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ci-14
+     - 3813671
+     - slice / top, with the ECO (4 threads, clean clone)
+     - all CI checks pass in 41 minutes beside signoff-top-10; top coverage 99.05% / 97.78%, mutants 100% / 90%
+     - +14.0 / +23.95; ECO +10.75 / +8.94
+     - 0 / 0
+     - +14.0 / +5.6
+     - 0 / 60 tracks
+     - 0 / 0
+     - 52,840 / 125,982
+     - 147.91 x 120.96 / 717.55 x 358.02
+   * - signoff-top-10
+     - 49492a5
+     - top
+     - full sign-off run (8 jobs, --record) on route-6 with the closing repair: SIGNOFF PASS, 29 checks pass, in 5.5 hours; IR 0.43%, power 1,064.3 mW
+     - +14.1 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - not judged
+     - 0 router, 0 DRC
+     - 125,982
+     - 717.55 x 358.02
 
 Records
 -------
@@ -713,3 +757,4 @@ Records
 - Tests for the surviving mutants
 - Timing ECO at 1.35 GHz
 - Mark ports stopped by forced scan steps, and the layouts after the fix
+- Launch registers of the raised top's lane wires, and the top's sign-off

@@ -32,17 +32,19 @@ cce_slice_eco,synth_cells,38343
 cce_slice_eco,timed_endpoints,46424
 cce_slice_eco,wire_length_um,338890
 cce_top,bench_fast_decrease_cycles,15
-cce_top,bench_records_per_cycle,15.976
-cce_top,cell_area_um2,17706
+cce_top,bench_records_per_cycle,15.977
+cce_top,bench_records_per_cycle_rate_period_0,15.981
+cce_top,bench_records_per_cycle_rate_period_0_scan_3,15.794
+cce_top,cell_area_um2,17041.6
 cce_top,core_area_um2,256898
 cce_top,die_area_um2,256898
 cce_top,excepted_endpoints,320
 cce_top,exceptions,9
-cce_top,hold_slack_ns,0.005998
-cce_top,max_delays_ns,22.6244
+cce_top,hold_slack_ns,0.003185
+cce_top,max_delays_ns,22.7898
 cce_top,period_ns,0.769
-cce_top,power_mw,1069.78
-cce_top,setup_slack_ns,0.013462
+cce_top,power_mw,1064.25
+cce_top,setup_slack_ns,0.014133
 cce_top,synth_cells,76341
 cce_top,timed_endpoints,61994
-cce_top,wire_length_um,1.74909e+06
+cce_top,wire_length_um,1.73457e+06
