@@ -734,6 +734,17 @@ Each run that decided something has a record on this page's list. Setup figures 
      - 0 router, 0 DRC
      - 125,982
      - 717.55 x 358.02
+   * - signoff-top-eco-1
+     - f87ebc8
+     - top at 740 ps
+     - full sign-off run (8 jobs, --record) on eco-4 with the testbench patch: SIGNOFF PASS, 30 checks pass, in 6.2 hours; IR 0.45%, power 1,098.1 mW
+     - +7.75 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - not judged
+     - 0 router, 0 DRC
+     - 125,982
+     - 717.55 x 358.02
 
 Records
 -------

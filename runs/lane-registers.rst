@@ -1,7 +1,7 @@
 Launch registers of the raised top's lane wires, and the top's sign-off
 =======================================================================
 
-This record covers the setup miss of the raised top at the lane inputs of slice 7, its fix in the timing ECO round, a testbench phase for the bank's reset state, and the top's full sign-off at 1.30 GHz on the layout after the scan-share fix.
+This record covers the setup miss of the raised top at the lane inputs of slice 7, its fix in the timing ECO round, a testbench phase for the bank's reset state, and the top's full sign-off at 1.30 GHz and at 1.35 GHz on the layout after the scan-share fix.
 
 The miss
 --------
@@ -114,4 +114,38 @@ Run signoff-top-10 (commit 49492a5, 8 jobs, ``--record``) is the sign-off comman
    * - Placed cells, utilization
      - 125,982, 62.5%
 
-The DRC deck ran on a fifth of the die's windows, as the command draws them, so the rest of the die was not checked by it. The raised top's full sign-off was not run: it takes about as long, and two top runs do not fit in the machine's memory together.
+The DRC deck ran on a fifth of the die's windows, as the command draws them, so the rest of the die was not checked by it.
+
+The raised top's sign-off
+-------------------------
+
+Run signoff-top-eco-1 (commit f87ebc8, 8 jobs, ``--record``) is the sign-off command's full run on the raised top of eco-4, with the testbench patch under ``eco/``. It read the slice's run signoff-slice-eco-5 for its levels check. It ended in SIGNOFF PASS after 6.2 hours. Its 30 checks passed, frozen among them, and antenna, rebuilt, faults and record were not applicable. The constraint checks passed after 5.8 hours, and the routing check after 6.2 hours. The functional and shift audits of the constraints took 1.9 and 1.8 hours, against 1.4 and 1.7 hours in signoff-top-10, and finished within the tripled patience. Lines from its report:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 832 s
+   PASS  drc          3 of 3 items passed, 4994 s
+           note: the deck ran on 519 of the die's 2592 windows; --seed draws others
+   PASS  slack        36 of 36 items passed, 7281 s
+   PASS  ir           2 of 2 items passed, 7819 s
+   PASS  routing      6 of 6 items passed, 22314 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS cce_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-eco-1
+   * - Setup at SS / hold at FF
+     - +7.75 ps / +3.1 ps
+   * - Static drop, worst rail
+     - 0.45% (3.14 mV)
+   * - Power (eight raised slices from their own run)
+     - 1,098.1 mW
+   * - Clock skew / latency of the top's own registers
+     - 56 ps / 531 ps
+   * - Placed cells, utilization
+     - 125,982, 62.5%
+
+As in signoff-top-10, the DRC deck ran on a fifth of the die's windows, so the rest of the die was not checked by it.

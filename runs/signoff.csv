@@ -48,3 +48,20 @@ cce_top,setup_slack_ns,0.014133
 cce_top,synth_cells,76341
 cce_top,timed_endpoints,61994
 cce_top,wire_length_um,1.73457e+06
+cce_top_eco,bench_fast_decrease_cycles,15
+cce_top_eco,bench_records_per_cycle,15.976
+cce_top_eco,bench_records_per_cycle_rate_period_0,15.979
+cce_top_eco,bench_records_per_cycle_rate_period_0_scan_3,15.669
+cce_top_eco,cell_area_um2,17047.8
+cce_top_eco,core_area_um2,256898
+cce_top_eco,die_area_um2,256898
+cce_top_eco,excepted_endpoints,320
+cce_top_eco,exceptions,9
+cce_top_eco,hold_slack_ns,0.003142
+cce_top_eco,max_delays_ns,22.7607
+cce_top_eco,period_ns,0.74
+cce_top_eco,power_mw,1098.11
+cce_top_eco,setup_slack_ns,0.00775
+cce_top_eco,synth_cells,76341
+cce_top_eco,timed_endpoints,61994
+cce_top_eco,wire_length_um,1.73473e+06
